@@ -310,8 +310,9 @@ configuration copy returns to the reset values during the reset and is
 loaded again from the ring registers within twelve ``ring_clk`` cycles after
 the reset ends, whatever the number of writes made before the reset. Until
 that load, the core runs with the reset values. The counters restart from 0.
-A snapshot that is in progress when the core resets completes after the core
-reset ends, with counts from after the reset.
+A snapshot that is in progress when the core resets still completes. Its
+copy holds the counts from just before the reset or counts from after it,
+never a mix, depending on how far the handshake had gone.
 
 A ring reset alone leaves every slot, tag, queue and counter of the core as
 it is. The ring registers return to their reset values, and the core's
