@@ -10,10 +10,12 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "loach_pfe_tb",
-    "files": ["tb/*.sv"],
-    "inc": [],
+    "files": ["tb/pfe_model.sv", "tb/loach_pfe_tb.sv"],
+    "inc": ["tb"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=basic", "+test=ring", "+test=random +seed=7", "+test=hotspot",
+                 "+test=quanta", "+test=enable_idle", "+test=credit_return", "+test=enable_drain",
+                 "+test=core_reset +seed=3", "+test=ring_reset +seed=5", "+test=reset_sweep +seed=11"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/pfe_model.sv",

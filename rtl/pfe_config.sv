@@ -27,6 +27,8 @@ module pfe_config (
     logic              request_sync;
     logic [15:0]       events;
     logic [15:0][31:0] counts;
+    logic [15:0]       events_near;
+    logic [15:0][31:0] carry;
 
     // configuration load
     pfe_sync u_sync_toggle (
@@ -67,13 +69,30 @@ module pfe_config (
         end
     end
 
+    // The pulses come from the far regions, so they are registered here
+    // first, and the increment is a balanced AND prefix rather than an adder
+    // carry chain, to keep the counters inside one cycle.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            events_near <= '0;
+        end else begin
+            events_near <= events;
+        end
+    end
+
+    always_comb begin
+        for (int index = 0; index < 16; index++) begin
+            for (int position = 0; position < 32; position++) begin
+                carry[index][position] = events_near[index] & (&(counts[index] | ~((32'd1 << position) - 32'd1)));
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             counts <= '0;
         end else begin
-            for (int index = 0; index < 16; index++) begin
-                counts[index] <= counts[index] + {31'd0, events[index]};
-            end
+            counts <= counts ^ carry;
         end
     end
 

@@ -1,0 +1,205 @@
+Loach-PFE verification
+======================
+
+The block is verified by one self-checking testbench, ``loach_pfe_tb``, written
+from the Loach-PFE interface specification. It instantiates ``loach_pfe`` once,
+as ``dut``, with its default parameters, and drives and observes it only at its
+ports. Every slot that leaves a merged output is checked against a
+transaction-level reference model, ``pfe_model_pkg``, which was written from
+the same specification before the RTL. The bench runs under Verilator through
+the sign-off command, twelve runs of one build, each selected by a ``+test``
+plusarg and repeatable from its ``+seed``.
+
+Testbench structure
+-------------------
+
+============================  ===================================================
+File                          Contents
+============================  ===================================================
+``tb/pfe_model.sv``           reference model and the figures of the specification
+``tb/loach_pfe_tb.sv``        clocks, resets, port drivers, monitors, ring access,
+                              snapshot and configuration tasks
+``tb/loach_pfe_tb_tests.svh`` the twelve runs
+============================  ===================================================
+
+``core_clk`` takes its period from ``+period_ns``, which the sign-off adds to
+every run (0.889 ns). ``ring_clk`` runs at 8.0 ns and starts after an offset
+drawn from the seed, which is never a multiple of the core period. Because
+nine core periods are 8.001 ns, the phase between the clocks drifts by 1 ps per
+ring cycle, and each reset test also places its pin changes at random
+picoseconds within a cycle. ``scan_en`` and ``scan_in`` are held at 0 and
+``scan_out`` is not checked.
+
+All stimulus is applied, and every output sampled, at falling clock edges.
+A transfer is recorded for the rising edge that follows from what was offered
+and what was seen half a cycle earlier, so no bench process races an update
+inside the design. The same discipline holds on the ring side.
+
+Each fold and native port has a generator that the runs control by budget,
+offer rate, destination mode (fixed, cyclic or random from a mask) and whether
+it may withdraw or change an offer while ready is 0. Fold descriptors carry a
+per-port sequence number and native slots carry a nonzero value in bits
+255:250, so that every slot is unique and folded and native slots can be told
+apart at the output.
+
+The bench keeps its own model of each reset synchronizer (two rising edges
+that sample the pin). This gives the edges at which the specification lets a
+transfer complete, the edges at which the outputs must be 0, and the edge at
+which the first transfer after a reset is due.
+
+Reference model
+---------------
+
+The model holds one queue of expected slots per source and destination pair
+and one per native port, which are the order classes of the specification.
+A delivered folded slot must be the oldest outstanding slot of its pair, and a
+native slot the oldest of its pipe. A slot that matches no outstanding slot is
+reported as duplicated or invented, and one that matches a later entry reports
+the skipped entries as lost or reordered. A core reset empties every queue.
+
+The model also counts the sixteen counters of the specification, holds the ring
+registers with their reset values and field masks, and serves each ring access
+as the node must (pass unchanged, serve with the acknowledge set, or drop in
+reset). It judges the deficit round-robin arbiter by its steady-state rule:
+with both sides backlogged, every folded run at an output has the folded
+quantum and every native run the native quantum, with 0 used as 1. A quantum
+loaded during the window may change each side's run length once.
+
+Checks made in every cycle
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+================================================  ==============================================
+Check                                             Rule
+================================================  ==============================================
+Delivered slot                                    matches the model, nothing lost, duplicated or
+                                                  invented, in order within its class
+``mergedP_data`` with valid 0                     all zeros
+Core reset                                        readies, merged valid and data 0 from just after
+                                                  the second edge that samples the pin low
+Transfers in core reset                           none after that edge, the transfer at that
+                                                  edge is discarded with the other slots
+Ring reset                                        every ``ring_out_*`` 0, accesses dropped
+Idle ring cycle                                   every ``ring_out_*`` 0 in the next cycle, with
+                                                  random values on the other inputs
+Disabled pipe                                     fold and native ready 0 once the load time of
+                                                  the specification has passed
+Counters in an idle block                         the snapshot copy equals the model, at the end
+                                                  of every run
+================================================  ==============================================
+
+The configuration in the core is taken to equal the ring registers from the
+fifth core edge after a write's capturing ring edge, from twelve ring cycles
+after a core reset ends, and from one ring cycle and five core cycles after a
+ring reset ends. Outside these windows the enable check is suspended.
+
+Runs
+----
+
+================  ==========================================================  ============================
+Run               Checks                                                      Covers
+================  ==========================================================  ============================
+``workload``      Phase one: every fold port offers every cycle to a fixed    DR-6
+                  permutation, natives idle, folded slots per 1,000 cycles
+                  over 1,500 cycles after warm-up. Phase two: every fold and
+                  native port offers every cycle, all slots per 1,000 cycles,
+                  with a snapshot under load. Both must reach 3,960.
+``basic``         Idle latency of every source and destination pair (6        arbiter reset state
+                  edges) and of every native port (1 edge), folds to the
+                  source's own pipe, and the arbiter's state after reset
+                  (folded first when both sides arrive together).
+``ring``          Reset values, accesses for other nodes (every node one bit  snapshot read during busy
+                  away), unmapped registers, writes to counters, accesses
+                  with the acknowledge already set, read-back with undefined
+                  bits, busy, counter reads right after the SNAPSHOT
+                  acknowledge (old copy while busy reads 1, new copy once it
+                  reads 0), a second command while busy ignored.
+``random``        Random rates, destinations, withdrawals and enables, with   configuration load under
+                  configuration loads and snapshots under traffic. A copy     traffic
+                  must lie between the counts four core cycles before the
+                  command and the counts when busy reads 0.
+``hotspot``       All sources to one destination at one slot per cycle in     tag exhaustion
+                  strict round robin. A held destination takes exactly 32
+                  queued, 5 buffered and 2 waiting folds. All four queues
+                  full take exactly 128 tags and 2 waiting folds.
+``quanta``        Run lengths for twelve quantum pairs, zero on one side and  quantum 0 used as 1
+                  on both, and a quantum loaded while turns run.
+``enable_idle``   An idle pipe's enable cleared, valid held on its fold and   DR-1
+                  native ports: no transfer. Set again: the held slots go
+                  within the load time, none lost. Cleared under traffic:
+                  no transfer once loaded. Folds into the disabled pipe's
+                  output are delivered.
+``credit_return`` Isolated folds with gaps of 1 to 6 cycles for every pair,   DR-3
+                  back-to-back one-to-one streams, then four permutations
+                  that must deliver a folded slot every cycle at every
+                  output, which a single lost credit would prevent.
+``enable_drain``  Twenty folds queued behind a fold quantum of 1 against 16,  DR-4
+                  enable cleared: all delivered, no transfer while disabled.
+                  All 128 tags of the source then free (exactly 130 taken).
+``core_reset``    Core reset alone in mid-traffic at random phases, six       DR-2, DR-5, pipe 2
+                  times at the minimum length and longer, after an odd and    disabled through a 1 us core
+                  an even number of writes. The first fold and native         reset
+                  transfer at the third edge that samples the pin high.
+                  Behaviour (enables, quanta) equal to the read-back, and
+                  counters restarted. Then pipe 2 disabled, the core held
+                  in reset for 1 us, with either parity of writes.
+``ring_reset``    Ring reset alone under traffic at random phases, eight      DR-2, ring reset with a
+                  times, with a quantum of 2 programmed and an odd or even    quantum of 2
+                  number of writes. Accesses during the reset are dropped
+                  and the one at the third edge is served. Nothing in the
+                  core is lost, the arbiters run 1 and 1 as read back, the
+                  copy and busy read 0, and the counters are unchanged.
+``reset_sweep``   Both resets at their minimum length from a random start,    DR-2, DR-5, reset in each
+                  either ending first. Core reset pin swept over every core   cycle of a crossing
+                  cycle around a configuration write's crossing, ring reset
+                  over every ring cycle of it. Core reset swept over every
+                  core cycle of a snapshot handshake, ring reset over every
+                  ring cycle of it.
+================  ==========================================================  ============================
+
+In the snapshot sweep a copy must hold the counts from before the core reset if
+busy read 0 before the reset was asserted, and the counts from after it if
+busy still read 1 after the reset was asserted. Between those two reads
+either copy is accepted.
+
+A destination is held for the queue and tag checks by a native backlog under
+a native quantum of 255, which keeps its merge buffer full for 255 cycles once
+a native turn has started under that quantum. The bench waits out any native
+turn left from an earlier quantum first, and after a hold it keeps the natives
+running until a folded slot has left, so that the next turn starts under the
+restored quantum.
+
+Running the bench
+-----------------
+
+The sign-off builds the bench with the macro model
+``models/fakeregfile_128x64.sv`` and with models of the kit's clock-gate cells
+made from Liberty::
+
+    signoff run signoff/loach_pfe.toml --only design,bench
+
+Each run ends with ``BENCH PASS`` only when every check passed, and prints
+``FIGURE cycles N``. The workload run also prints ``FIGURE
+fold_slots_per_kcycle`` and ``FIGURE merged_slots_per_kcycle``, and gives the
+activity for power. Every run has a watchdog on simulated time, and every wait
+inside a run has its own limit, so a stalled design fails the run. The twelve
+runs take well under one second of simulation together.
+
+What the bench cannot observe
+-----------------------------
+
+The bench sees only the ports, so the following are shown indirectly or not at
+all.
+
+* Regional clock gates closing once a region is empty. A gate that never
+  closes passes every run, and one that closes too early shows only as a lost
+  or stalled slot.
+* Credit counts. A credit that is lost or duplicated shows as a rate below one
+  slot per cycle or as an overfilled merge buffer (a duplicate or lost slot),
+  not as a count.
+* Tag and queue state, which shows only through the exact number of folds
+  accepted before ready stays low.
+* The edge at which a configuration load takes effect inside its window, and
+  the edge at which the core takes its counter copy.
+* The rule that a memory is never written and read at one address at one edge,
+  which the model of ``fakeregfile_128x64`` may or may not flag.
+* Scan shift and ``scan_out``, which other checks cover.

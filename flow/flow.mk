@@ -1,0 +1,58 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_CORES ?= 8
+
+flow_work    := $(abspath $(FLOW_WORK))
+flow_results := $(flow_work)/results/asap7/loach_pfe/base
+flow_reports := $(flow_work)/reports/asap7/loach_pfe/base
+flow_logs    := $(flow_work)/logs/asap7/loach_pfe/base
+flow_rtl     ?= $(sort $(wildcard rtl/*.sv))
+
+# the platform assigns DONT_USE_CELLS itself, so the list is given on the command line.
+# DFFHQx4 has no scan twin.
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# synthesis maps to LVT alone, because ABC takes SLVT wherever it is faster at equal area (a
+# third of the cells). Repair may then use SLVT where the slack needs it.
+synth_dont_use := $(flow_dont_use) *_ASAP7_75t_SL
+
+orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) \
+	NUM_CORES=$(FLOW_CORES) VERILOG_FILES='$(abspath $(flow_rtl))'
+orfs = $(orfs_make) DONT_USE_CELLS='$(flow_dont_use)'
+
+PLACED_ODB  := $(flow_results)/3_place.odb
+FLOOR_CHECK := FLOORPLAN_ODB=$(flow_results)/2_floorplan.odb PLACED_ODB=$(PLACED_ODB) \
+	FLOW_CONFIG=flow/config.mk openroad -no_init -exit -threads $(FLOW_CORES) scripts/check_floorplan.tcl
+
+.PHONY: synth floorplan place
+
+synth: $(flow_results)/1_synth.odb
+floorplan: $(flow_results)/2_floorplan.odb
+place: $(flow_reports)/3_checks.ok
+
+$(flow_results)/1_synth.odb: $(flow_rtl) flow/config.mk flow/loach_pfe_flow.sdc constraints/loach_pfe_func.sdc
+	$(orfs) clean_synth
+	$(orfs_make) DONT_USE_CELLS='$(synth_dont_use)' synth
+
+$(flow_work)/die_area.mk: $(flow_results)/1_synth.odb flow/die_area.py
+	python3 flow/die_area.py $(flow_reports)/synth_stat.txt $(flow_results)/1_2_yosys.v $@
+
+$(flow_results)/2_floorplan.odb: $(flow_results)/1_synth.odb $(flow_work)/die_area.mk \
+		flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/clock_gates.tcl
+	$(orfs) do-floorplan
+
+$(PLACED_ODB): $(flow_results)/2_floorplan.odb flow/connect_supplies.tcl
+	$(orfs) do-place
+
+# the placed database must pass the flow's own gates in each mode before anything uses it.
+$(flow_reports)/3_checks.ok: $(PLACED_ODB) flow/place_checks.tcl flow/loach_pfe_flow.sdc \
+		constraints/loach_pfe_func.sdc constraints/loach_pfe_shift.sdc
+	rm -f $@
+	CHECK_MODE=func CHECK_SDC=$(abspath constraints/loach_pfe_func.sdc) \
+		$(orfs) run RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=3_checks_func
+	CHECK_MODE=shift CHECK_SDC=$(abspath constraints/loach_pfe_shift.sdc) \
+		$(orfs) run RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=3_checks_shift
+	CHECK_MODE=flow CHECK_SDC=$(abspath flow/loach_pfe_flow.sdc) \
+		$(orfs) run RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=3_checks_flow
+	touch $@
