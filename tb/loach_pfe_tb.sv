@@ -117,7 +117,7 @@ module loach_pfe_tb;
     .scan_out       (scan_out)
   );
 
-  // time helpers
+  // time
 
   function automatic longint now_ps();
     real now_ns;
@@ -758,7 +758,7 @@ module loach_pfe_tb;
 
   bit snapshot_first_busy = 1'b0;
 
-  task automatic issue_snapshot(output longint command_ps);
+  task automatic send_snapshot(output longint command_ps);
     ring_access_t response;
     bit dropped;
     model.copy_known = 1'b0;
@@ -810,7 +810,7 @@ module loach_pfe_tb;
     logic [31:0] lower_out [COUNTERS];
     logic [31:0] upper [COUNTERS];
     logic [31:0] value [COUNTERS];
-    issue_snapshot(command_ps);
+    send_snapshot(command_ps);
     counts_at(command_ps - COPY_AGE_CORE_CYCLES * core_period_ps, lower);
     counts_at(command_ps - (COPY_AGE_CORE_CYCLES + 1) * core_period_ps, lower_out);
     wait_snapshot(ring_edge_after(command_ps, SNAPSHOT_RING_CYCLES), zero_ps, last_busy_ps);

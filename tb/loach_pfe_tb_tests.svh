@@ -198,7 +198,7 @@ task automatic test_ring();
   wait_idle();
 
   // counter reads right after the command return the old copy while busy reads 1
-  issue_snapshot(command_ps);
+  send_snapshot(command_ps);
   old_reads = 0;
   zero_ps = -1;
   for (int k = 0; k < 2 * SNAPSHOT_RING_CYCLES && zero_ps < 0; k++) begin
@@ -236,7 +236,7 @@ task automatic test_ring();
     logic [31:0] lower [COUNTERS];
     logic [31:0] lower_out [COUNTERS];
     logic [31:0] upper [COUNTERS];
-    issue_snapshot(command_ps);
+    send_snapshot(command_ps);
     counts_at(command_ps - COPY_AGE_CORE_CYCLES * core_period_ps, lower);
     counts_at(command_ps - (COPY_AGE_CORE_CYCLES + 1) * core_period_ps, lower_out);
     ring_access({1'b1, 1'b1, NODE_ID, REG_SNAPSHOT, $urandom, 1'b0}, response, capture_ps, dropped);
@@ -285,11 +285,11 @@ endtask
 
 // hot spot, full queue and tag exhaustion
 
-task automatic check_all_tags(int source, int helper);
+task automatic check_all_tags(int source, int filler);
   int accepted;
   block_destinations(4'hf);
-  fold_stream(helper, PIPES * MERGE_DEPTH, DEST_CYCLE, 0);
-  wait_fold_taken(helper);
+  fold_stream(filler, PIPES * MERGE_DEPTH, DEST_CYCLE, 0);
+  wait_fold_taken(filler);
   wait_core(12);
   fill_until_stalled(source, DEST_CYCLE, 0, accepted);
   if (accepted != TAGS + FOLD_BUFFER) begin
@@ -725,7 +725,7 @@ task automatic test_reset_sweep();
   // both resets at their minimum length from a random start, either ending first
   for (int i = 0; i < 4; i++) begin
     random_start(150);
-    if (i % 2 == 1) issue_snapshot(command_ps);
+    if (i % 2 == 1) send_snapshot(command_ps);
     reset_both((i < 2) ? 4 : 60, 4);
     if (release_fold_ready != 4'hf || release_native_ready != 4'hf) fail("readies not 1 just after both resets ended");
     ring_read(REG_SNAPSHOT, data);
@@ -777,7 +777,7 @@ task automatic test_reset_sweep();
   // length of an undisturbed snapshot handshake
   for (int p = 0; p < PIPES; p++) fold_stream(p, 2, DEST_CYCLE, p);
   wait_idle();
-  issue_snapshot(command_ps);
+  send_snapshot(command_ps);
   wait_snapshot(ring_edge_after(command_ps, SNAPSHOT_RING_CYCLES), zero_ps, last_busy_ps);
   handshake_cycles = int'((zero_ps - command_ps) / RING_PERIOD_PS);
   $display("snapshot handshake: busy read 0 %0d ring cycles after the command", handshake_cycles);
@@ -802,14 +802,15 @@ task automatic test_reset_sweep();
     ring_task_ps = now_ps();
     pin_ps = now_ps() + RING_PERIOD_PS / 2 + k * core_period_ps;
     fork
-      issue_snapshot(command_ps);
+      send_snapshot(command_ps);
       core_reset_at(pin_ps, 4);
     join
     deadline_ps = ring_edge_after(max_time(command_ps, pin_ps + 8 * core_period_ps), SNAPSHOT_RING_CYCLES);
     wait_snapshot(deadline_ps, zero_ps, last_busy_ps);
     wait_core_running();
     read_counters(value);
-    old_allowed = last_busy_ps < core_assert_ps;
+    // a copy from before the reset is allowed once the command is in, as the handshake may have copied already
+    old_allowed = core_assert_ps >= command_ps;
     new_allowed = zero_ps >= core_assert_ps;
     is_old = 1'b1;
     is_new = 1'b1;
