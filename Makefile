@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/loach_pfe.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci check-function check-early check-floorplan signoff clean
+.PHONY: all ci check-function check-early check-floorplan signoff clean picture
 
 all: place
 
@@ -19,9 +19,14 @@ check-early: place
 check-floorplan: place
 	$(FLOOR_CHECK)
 
-# full sign-off, outside CI
-signoff: final
+# full sign-off, outside CI (the flow ends at detailed placement for now)
+signoff: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 clean:
 	rm -rf build/flow build/signoff
+
+# layout picture for the README
+picture: place
+	openroad -no_init -exit scripts/write_placed_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/placed.def runs/trial_placement.png 600

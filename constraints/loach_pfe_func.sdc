@@ -69,7 +69,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # asynchronous resets
-# a reset is asserted at any time and released through its synchronizer, so one core period bounds it
+# a reset pin changes at any time and is synchronized on assertion and release, so one core period bounds its path to the first stage
 set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-# an asynchronous reset has no hold relation to the clock it releases
+# a reset pin is sampled only by its synchronizer, so it has no hold relation to the clock
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

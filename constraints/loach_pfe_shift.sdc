@@ -66,7 +66,7 @@ foreach register [all_registers -cells] {
         lappend core_registers $register
     }
 }
-# a shifting flop ignores its data input and the two trees are not balanced, so ring to core data has no hold relation
+# a shifting flop ignores its data input and the two trees are not balanced, so ring to core data has no hold relation (argued in the implementation plan, Test)
 set_false_path -hold -from $ring_registers -to $core_registers
 # for the same reason core to ring data has no hold relation while shifting
 set_false_path -hold -from $core_registers -to $ring_registers

@@ -187,3 +187,22 @@ inverted output and no working scan replacement exists in the flow. The reset
 synchronizers are not on a chain, and no chain ends on a synchronizer's first
 stage. In shift mode ``scan_en`` is 1, both resets are held inactive, and
 ``scan_clk`` (100 MHz) is driven on both functional clock pins.
+
+Shift-mode hold between the domains
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In shift mode one clock, ``scan_clk``, drives both domains, and the shift
+constraints cut hold checks from ``ring_clk`` registers to ``core_clk``
+registers and back. This false path inside one clock rests on the following
+argument. Every register of either domain except the two reset
+synchronizers is an ``SDFH`` scan flop, whose next state is ``SI`` while
+``SE`` is 1. Every ``SE`` pin is driven from ``scan_en``, which is 1 by case
+analysis in shift mode. The chains do not pass between the domains, because
+chains 0 to 14 hold only ``core_clk`` flops and chain 15 only ``ring_clk``
+flops. A path from a register of one domain to a register of the other
+therefore ends at a ``D`` pin that the flop ignores while shifting. The
+reset synchronizers take ``D`` from their reset pins alone, which are held
+at 1 in shift mode. The floorplan check of every landing fails if a flop
+other than a reset synchronizer flop is not a scan flop, or if an ``SE`` pin
+is not driven from ``scan_en``. The chain structure is checked by the scan
+shift simulation once the chains are stitched.

@@ -156,10 +156,12 @@ Run               Checks                                                      Co
                   ring cycle of it.
 ================  ==========================================================  ============================
 
-In the snapshot sweep a copy must hold the counts from before the core reset if
-busy read 0 before the reset was asserted, and the counts from after it if
-busy still read 1 after the reset was asserted. Between those two reads
-either copy is accepted.
+In the snapshot sweep every counter of a copy must come from one side of the
+core reset. The counts from just before the reset are accepted when the reset
+was asserted after the command's capturing edge, and the counts from after it
+when busy had not yet read 0 at the reset. A reset asserted before the command
+therefore leaves only the new counts, and one asserted after busy read 0 only
+the old ones.
 
 A destination is held for the queue and tag checks by a native backlog under
 a native quantum of 255, which keeps its merge buffer full for 255 cycles once

@@ -79,9 +79,11 @@ module pfe_ring_node #(
             if (is_enable) begin
                 cfg_enable <= ring_in_data[3:0];
             end
-            if (is_quantum) begin
-                cfg_quantum_fold[{quantum_index, 3'b000} +: 8] <= ring_in_data[7:0];
-                cfg_quantum_native[{quantum_index, 3'b000} +: 8] <= ring_in_data[15:8];
+            for (int destination = 0; destination < 4; destination++) begin
+                if (is_quantum && quantum_index == 2'(destination)) begin
+                    cfg_quantum_fold[8*destination +: 8] <= ring_in_data[7:0];
+                    cfg_quantum_native[8*destination +: 8] <= ring_in_data[15:8];
+                end
             end
         end
     end
@@ -152,7 +154,12 @@ module pfe_ring_node #(
         end else if (is_snapshot) begin
             read_data = {31'd0, busy};
         end else if (is_quantum) begin
-            read_data = {16'd0, cfg_quantum_native[{quantum_index, 3'b000} +: 8], cfg_quantum_fold[{quantum_index, 3'b000} +: 8]};
+            case (quantum_index)
+                2'd0: read_data = {16'd0, cfg_quantum_native[7:0], cfg_quantum_fold[7:0]};
+                2'd1: read_data = {16'd0, cfg_quantum_native[15:8], cfg_quantum_fold[15:8]};
+                2'd2: read_data = {16'd0, cfg_quantum_native[23:16], cfg_quantum_fold[23:16]};
+                default: read_data = {16'd0, cfg_quantum_native[31:24], cfg_quantum_fold[31:24]};
+            endcase
         end else begin
             read_data = copy[counter_index] & {32{copy_valid}};
         end

@@ -19,6 +19,35 @@ sdc = ["constraints/loach_pfe_func.sdc"]
 name = "shift"
 sdc = ["constraints/loach_pfe_shift.sdc"]
 
+# The shift constraints keep the functional budgets on the functional ports, so
+# that a shift-mode timing of those ports is no easier than in func.
+[[timing.port]]
+name = "fold*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "native*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "merged*"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

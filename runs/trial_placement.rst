@@ -1,0 +1,80 @@
+Trial placement
+===============
+
+The first three runs took the full-size RTL from synthesis through detailed
+placement at 889 ps. Each run took about 18 minutes on 8 threads.
+
+Cell count and merge-buffer depth
+---------------------------------
+
+Synthesis at ``MERGE_DEPTH = 5`` gives 83,642 cells, of which 17,135 are
+flops, 16 are macros and about 7,200 are buffers that ABC inserts and
+placement removes. The placed design holds 84,143 standard cells besides
+6,128 taps and end caps: 17,131 scan flops, 3,173 port buffers, 5,235
+repair buffers and 1,579 tie cells. The plan had estimated 43,000
+synthesized and about 50,000 placed cells. The difference is in the held
+registers (skid buffers, queue heads, merge entries and the counter
+snapshot), which ASAP7 maps to a flop and a multiplexer of about two cells.
+
+Depth 5 is kept. Depth 6 would add about 1,000 flops and 2,000 cells and
+move the count further from the plan, and depth 4 misses the throughput
+target (3,200 folded slots per 1,000 cycles against 3,960). Nothing was cut
+or padded, so the planned size is corrected to about 84,000 placed cells,
+which stays inside the specification's limit of 100,000.
+
+place1: counter carry chains
+----------------------------
+
+The first run missed by 218 ps, and every failing functional endpoint was a
+counter bit in ``u_config``::
+
+   u_config.counts[127]$_SDFF_PN0_/D  834.43 1052.36 -217.93 (VIOLATED)
+   u_config.counts[126]$_SDFF_PN0_/D  828.39 1041.76 -213.37 (VIOLATED)
+
+The event pulses come from the destination and source regions, about 80 um
+from the counters, and the platform's adder map turned each 32-bit
+increment into a ripple chain of half adders. Setting the adder map empty
+(place2) took the counters to -35 ps, which was still the worst group.
+For place3 the counter events are registered on arrival in ``pfe_config``
+and each increment is written as a balanced AND prefix. The counters then
+meet timing with room.
+
+place2: pins on one layer
+-------------------------
+
+The floorplan check failed place2 because the pin placer had put every
+pipe pin on M4. The pin script now places each pin itself and alternates M4
+and M6 on the west and east edges (M5 and M7 on the south edge).
+
+place3
+------
+
+The worst paths of place3 all start at the core reset synchronizer, which
+drives the synchronous reset of about 17,000 flops and also the reset masks
+of the ready and merged outputs::
+
+   native2_ready (output)   507.00  454.59   52.41 (MET)
+   fold2_ready (output)     507.00  450.50   56.50 (MET)
+   merged3_data[34] (output) 507.00 448.69   58.31 (MET)
+
+The worst path between registers has +73.8 ps (the allocator's credit
+counter). SLVT cells are 0% of the total.
+
+============  ==========  ==========
+Figure        place1      place3
+============  ==========  ==========
+WNS (ps)      -217.9      +52.4
+TNS (ns)      -9.72       0
+Failing ends  106         0
+============  ==========  ==========
+
+Not yet checked
+---------------
+
+With ideal clocks, the enable path of ``u_gate_source0`` has +74 ps. The
+gate is clocked about 120 ps ahead of the mean arrival, so after the clock
+tree this path would miss by about 46 ps unless it is shortened (six logic
+levels follow ``foldP_valid``). Hold, the clock tree, routing and the power
+grid drop have not been run.
+
+The layout picture of place3 is trial_placement.png.
