@@ -13,23 +13,45 @@ interface specification. This document gives how it is built.
 Units
 -----
 
-=================  ======================================================================  ==================
-Module             Contents                                                                Clock
-=================  ======================================================================  ==================
-``loach_pfe``      top: units, eight regional clock gates, reset synchronizers             core_clk, ring_clk
-``pfe_source``     fold skid buffer, 128-tag free list, four queues with head flops,       gated, per source
-                   metadata and descriptor memories, read stage
-``pfe_alloc``      4x4 separable allocator with round-robin pointers, credit counters     core_clk
-``pfe_xbar``       four 4:1 slot multiplexers                                              none
-``pfe_dest``       native skid buffer, merge buffer, deficit round-robin arbiter,          gated, per
-                   output register                                                         destination
-``pfe_config``     core copy of the configuration, counters, snapshot holding register     core_clk
-``pfe_ring_node``  ring decode, ring registers, snapshot copy                              ring_clk
-``pfe_sram_128x64``  wrapper of ``fakeregfile_128x64``                                     gated, per source
-``pfe_clock_gate``   wrapper of ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``
-``pfe_sync``       two-flop synchronizer
-``pfe_reset_sync`` two-flop reset synchronizer
-=================  ======================================================================  ==================
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+     - Clock
+   * - ``loach_pfe``
+     - top: units, eight regional clock gates, reset synchronizers
+     - core_clk, ring_clk
+   * - ``pfe_source``
+     - fold skid buffer, 128-tag free list, four queues with head flops, metadata and descriptor memories, read stage
+     - gated, per source
+   * - ``pfe_alloc``
+     - 4x4 separable allocator with round-robin pointers, credit counters     c
+     - ore_clk
+   * - ``pfe_xbar``
+     - four 4:1 slot multiplexers
+     - none
+   * - ``pfe_dest``
+     - native skid buffer, merge buffer, deficit round-robin arbiter, output register
+     - gated, per destination
+   * - ``pfe_config``
+     - core copy of the configuration, counters, snapshot holding register
+     - core_clk
+   * - ``pfe_ring_node``
+     - ring decode, ring registers, snapshot copy
+     - ring_clk
+   * - ``pfe_sram_128x64``
+     - wrapper of ``fakeregfile_128x64``
+     - gated, per source
+   * - ``pfe_clock_gate``
+     - wrapper of ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``
+     - 
+   * - ``pfe_sync``
+     - two-flop synchronizer
+     - 
+   * - ``pfe_reset_sync``
+     - two-flop reset synchronizer
+     - 
 
 The units are described in the unit notes, and the clock crossings in the
 crossing notes.
@@ -97,8 +119,15 @@ height of 1.2 times the width::
    width     = sqrt(core area / 1.2)
    height    = 1.2 x width
 
-The numbers of each run are recorded in runs/. The outline is about 150 um by
-180 um.
+Trial synthesis at ``MERGE_DEPTH = 5`` gives 83,642 cells (11,301 um2 without
+the macros) and 17,135 flops, and placement with scan, port buffers and
+repair gives 84,143 standard cells. The plan had estimated about 43,000
+synthesized and 50,000 placed cells, so the planned size is corrected to
+about 84,000 placed cells and the depth stays at 5. Depth 6 would move the
+count further from the plan, and depth 4 misses the throughput target. With
+the scan delta of 17,131 flops at 0.0729 um2 each (1,249 um2), the core is
+32,778 um2, 165.3 um wide and 198.2 um tall. The outline is not frozen yet.
+The numbers of each run are recorded in runs/.
 
 Pins
 ^^^^

@@ -13,14 +13,14 @@ plusarg and repeatable from its ``+seed``.
 Testbench structure
 -------------------
 
-============================  ===================================================
-File                          Contents
-============================  ===================================================
-``tb/pfe_model.sv``           reference model and the figures of the specification
-``tb/loach_pfe_tb.sv``        clocks, resets, port drivers, monitors, ring access,
-                              snapshot and configuration tasks
-``tb/loach_pfe_tb_tests.svh`` the twelve runs
-============================  ===================================================
+================================  ====================================================
+File                              Contents
+================================  ====================================================
+``tb/pfe_model.sv``               reference model and the figures of the specification
+``tb/loach_pfe_tb.sv``            clocks, resets, port drivers, monitors, ring access,
+                                  snapshot and configuration tasks
+``tb/loach_pfe_tb_tests.svh``     the twelve runs
+================================  ====================================================
 
 ``core_clk`` takes its period from ``+period_ns``, which the sign-off adds to
 every run (0.889 ns). ``ring_clk`` runs at 8.0 ns and starts after an offset
@@ -95,66 +95,48 @@ ring reset ends. Outside these windows the enable check is suspended.
 Runs
 ----
 
-================  ==========================================================  ============================
-Run               Checks                                                      Covers
-================  ==========================================================  ============================
-``workload``      Phase one: every fold port offers every cycle to a fixed    DR-6
-                  permutation, natives idle, folded slots per 1,000 cycles
-                  over 1,500 cycles after warm-up. Phase two: every fold and
-                  native port offers every cycle, all slots per 1,000 cycles,
-                  with a snapshot under load. Both must reach 3,960.
-``basic``         Idle latency of every source and destination pair (6        arbiter reset state
-                  edges) and of every native port (1 edge), folds to the
-                  source's own pipe, and the arbiter's state after reset
-                  (folded first when both sides arrive together).
-``ring``          Reset values, accesses for other nodes (every node one bit  snapshot read during busy
-                  away), unmapped registers, writes to counters, accesses
-                  with the acknowledge already set, read-back with undefined
-                  bits, busy, counter reads right after the SNAPSHOT
-                  acknowledge (old copy while busy reads 1, new copy once it
-                  reads 0), a second command while busy ignored.
-``random``        Random rates, destinations, withdrawals and enables, with   configuration load under
-                  configuration loads and snapshots under traffic. A copy     traffic
-                  must lie between the counts four core cycles before the
-                  command and the counts when busy reads 0.
-``hotspot``       All sources to one destination at one slot per cycle in     tag exhaustion
-                  strict round robin. A held destination takes exactly 32
-                  queued, 5 buffered and 2 waiting folds. All four queues
-                  full take exactly 128 tags and 2 waiting folds.
-``quanta``        Run lengths for twelve quantum pairs, zero on one side and  quantum 0 used as 1
-                  on both, and a quantum loaded while turns run.
-``enable_idle``   An idle pipe's enable cleared, valid held on its fold and   DR-1
-                  native ports: no transfer. Set again: the held slots go
-                  within the load time, none lost. Cleared under traffic:
-                  no transfer once loaded. Folds into the disabled pipe's
-                  output are delivered.
-``credit_return`` Isolated folds with gaps of 1 to 6 cycles for every pair,   DR-3
-                  back-to-back one-to-one streams, then four permutations
-                  that must deliver a folded slot every cycle at every
-                  output, which a single lost credit would prevent.
-``enable_drain``  Twenty folds queued behind a fold quantum of 1 against 16,  DR-4
-                  enable cleared: all delivered, no transfer while disabled.
-                  All 128 tags of the source then free (exactly 130 taken).
-``core_reset``    Core reset alone in mid-traffic at random phases, six       DR-2, DR-5, pipe 2
-                  times at the minimum length and longer, after an odd and    disabled through a 1 us core
-                  an even number of writes. The first fold and native         reset
-                  transfer at the third edge that samples the pin high.
-                  Behaviour (enables, quanta) equal to the read-back, and
-                  counters restarted. Then pipe 2 disabled, the core held
-                  in reset for 1 us, with either parity of writes.
-``ring_reset``    Ring reset alone under traffic at random phases, eight      DR-2, ring reset with a
-                  times, with a quantum of 2 programmed and an odd or even    quantum of 2
-                  number of writes. Accesses during the reset are dropped
-                  and the one at the third edge is served. Nothing in the
-                  core is lost, the arbiters run 1 and 1 as read back, the
-                  copy and busy read 0, and the counters are unchanged.
-``reset_sweep``   Both resets at their minimum length from a random start,    DR-2, DR-5, reset in each
-                  either ending first. Core reset pin swept over every core   cycle of a crossing
-                  cycle around a configuration write's crossing, ring reset
-                  over every ring cycle of it. Core reset swept over every
-                  core cycle of a snapshot handshake, ring reset over every
-                  ring cycle of it.
-================  ==========================================================  ============================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``workload``
+     - Phase one: every fold port offers every cycle to a fixed permutation, natives idle, folded slots per 1,000 cycles over 1,500 cycles after warm-up. Phase two: every fold and native port offers every cycle, all slots per 1,000 cycles, with a snapshot under load. Both must reach 3,960.
+     - DR-6
+   * - ``basic``
+     - Idle latency of every source and destination pair (6 edges) and of every native port (1 edge), folds to the source's own pipe, and the arbiter's state after reset (folded first when both sides arrive together).
+     - arbiter reset state
+   * - ``ring``
+     - Reset values, accesses for other nodes (every node one bit away), unmapped registers, writes to counters, accesses with the acknowledge already set, read-back with undefined bits, busy, counter reads right after the SNAPSHOT acknowledge (old copy while busy reads 1, new copy once it reads 0), a second command while busy ignored.
+     - snapshot read during busy
+   * - ``random``
+     - Random rates, destinations, withdrawals and enables, with configuration loads and snapshots under traffic. A copy must lie between the counts four core cycles before the command and the counts when busy reads 0.
+     - configuration load under traffic
+   * - ``hotspot``
+     - All sources to one destination at one slot per cycle in strict round robin. A held destination takes exactly 32 queued, 5 buffered and 2 waiting folds. Each source in turn, with all 128 tags in use behind native backlogs and a fold quantum of 1, takes 256 more folds offered every cycle, in rotation and then to random destinations. All four queues full take exactly 128 tags and 2 waiting folds.
+     - tag exhaustion, tag reuse while every tag is in use
+   * - ``quanta``
+     - Run lengths for twelve quantum pairs, zero on one side and on both, and a quantum loaded while turns run.
+     - quantum 0 used as 1
+   * - ``enable_idle``
+     - An idle pipe's enable cleared, valid held on its fold and native ports: no transfer. Set again: the held slots go within the load time, none lost. Cleared under traffic: no transfer once loaded. Folds into the disabled pipe's output are delivered.
+     - DR-1
+   * - ``credit_return``
+     - Isolated folds with gaps of 1 to 6 cycles for every pair, back-to-back one-to-one streams, then four permutations that must deliver a folded slot every cycle at every output, which a single lost credit would prevent.
+     - DR-3
+   * - ``enable_drain``
+     - Twenty folds queued behind a fold quantum of 1 against 16, enable cleared: all delivered, no transfer while disabled. All 128 tags of the source then free (exactly 130 taken).
+     - DR-4
+   * - ``core_reset``
+     - Core reset alone in mid-traffic at random phases, six times at the minimum length and longer, after an odd and an even number of writes. The first fold and native transfer at the third edge that samples the pin high. Behaviour (enables, quanta) equal to the read-back, and counters restarted. Then pipe 2 disabled, the core held in reset for 1 us, with either parity of writes.
+     - DR-2, DR-5, pipe 2 disabled through a 1 us core reset
+   * - ``ring_reset``
+     - Ring reset alone under traffic at random phases, eight times, with a quantum of 2 programmed and an odd or even number of writes. Accesses during the reset are dropped and the one at the third edge is served. Nothing in the core is lost, the arbiters run 1 and 1 as read back, the copy and busy read 0, and the counters are unchanged.
+     - DR-2, ring reset with a quantum of 2
+   * - ``reset_sweep``
+     - Both resets at their minimum length from a random start, either ending first. Core reset pin swept over every core cycle around a configuration write's crossing, ring reset over every ring cycle of it. Core reset swept over every core cycle of a snapshot handshake, ring reset over every ring cycle of it.
+     - DR-2, DR-5, reset in each cycle of a crossing
 
 In the snapshot sweep every counter of a copy must come from one side of the
 core reset. The counts from just before the reset are accepted when the reset

@@ -77,4 +77,30 @@ tree this path would miss by about 46 ps unless it is shortened (six logic
 levels follow ``foldP_valid``). Hold, the clock tree, routing and the power
 grid drop have not been run.
 
+place4
+------
+
+place4 is the same flow on a clean checkout after the quantum registers of
+the ring node were rewritten with constant indices. Synthesis gives 82,951
+cells and placement 83,780 standard cells. WNS at SS is +22.8 ps with TNS 0,
+and the worst path again ends at a ready output (``fold0_ready``, 484.2 ps
+against 507 ps). The 30 ps between place3 and place4 comes from a changed
+netlist and placement, with no change of settings.
+
+Mutation testing
+----------------
+
+With the bench of this commit the sign-off draw catches at least 26 of 30
+mutants over all modules and passes the control-logic draw. Survivors left,
+each listed as a known weakness of the bench:
+
+- a clock gate's test enable stuck at 1, which keeps the gate open and
+  changes no output;
+- two faults in the upper bits of the 32-bit counters' carry prefix, which
+  need more than two million events to show;
+- a fault in the tag free list of source 3 that loses a tag freed while
+  the free map is empty and the next-tag register is full. Running the
+  tag-reuse phase of ``test=hotspot`` on all four sources did not catch it,
+  because the bench counts the free tags again only on source 0.
+
 The layout picture of place3 is trial_placement.png.

@@ -300,6 +300,56 @@ task automatic check_all_tags(int source, int filler);
   wait_idle();
 endtask
 
+function automatic int source_outstanding(int source);
+  int total = 0;
+  for (int d = 0; d < PIPES; d++) total += model.fold_outstanding(source, d);
+  return total;
+endfunction
+
+// Natives on every destination with fold quantum 1 keep the queues of one source full, and the
+// source then offers a new fold every cycle, so that every freed tag is taken again at once.
+task automatic reuse_tags(int source, logic [15:0] quantum);
+  int full = PIPES * (QUEUE_ENTRIES + MERGE_DEPTH) + FOLD_BUFFER;
+  int cycles = 0;
+  int full_cycles = 0;
+  longint start;
+  write_all_quanta(quantum);
+  wait_config_settled();
+  for (int d = 0; d < PIPES; d++) native_stream(d, -1);
+
+  // Fill in rotation. The natives start together so that the four queues drain at one edge,
+  // because a queue left one entry short by a staggered drain would keep a tag free.
+  fold_stream(source, -1, DEST_CYCLE, 0);
+  while (source_outstanding(source) < full && cycles < 800) begin
+    @(posedge core_clk);
+    cycles++;
+  end
+  if (source_outstanding(source) < full) begin
+    fail($sformatf("fold%0d: queues not all full after %0d cycles, %0d folds outstanding", source, cycles,
+                   source_outstanding(source)));
+  end
+
+  // two rounds of every tag, first in rotation, then to random destinations
+  start = fold_accepted[source];
+  cycles = 0;
+  while (fold_accepted[source] - start < 2 * TAGS && cycles < 2000) begin
+    if (fold_accepted[source] - start == TAGS) fold_stream(source, -1, DEST_RANDOM, 0);
+    @(posedge core_clk);
+    cycles++;
+    if (source_outstanding(source) >= full) full_cycles++;
+  end
+  if (fold_accepted[source] - start < 2 * TAGS) begin
+    fail($sformatf("fold%0d took %0d folds in %0d cycles with its queues full", source, fold_accepted[source] - start,
+                   cycles));
+  end
+  $display("tag reuse on fold%0d: %0d folds in %0d cycles, queues and buffer full in %0d of them", source,
+           fold_accepted[source] - start, cycles, full_cycles);
+
+  stop_traffic();
+  restore_defaults();
+  wait_idle();
+endtask
+
 task automatic test_hotspot();
   int accepted;
   int share [PIPES];
@@ -343,7 +393,11 @@ task automatic test_hotspot();
   unblock_destinations(4'b0010);
   wait_idle();
 
-  // all four queues full uses every tag
+  // freed tags taken again while every tag is in use, then all four queues full uses every tag
+  reuse_tags(2, 16'h0c01);
+  reuse_tags(0, 16'h0801);
+  reuse_tags(3, 16'h1001);
+  reuse_tags(1, 16'h0a01);
   check_all_tags(0, 1);
   check_counters_idle();
 endtask
