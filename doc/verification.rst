@@ -114,7 +114,7 @@ Runs
      - Random rates, destinations, withdrawals and enables, with configuration loads and snapshots under traffic. A copy must lie between the counts four core cycles before the command and the counts when busy reads 0.
      - configuration load under traffic
    * - ``hotspot``
-     - All sources to one destination at one slot per cycle in strict round robin. A held destination takes exactly 32 queued, 5 buffered and 2 waiting folds. Each source in turn, with all 128 tags in use behind native backlogs and a fold quantum of 1, takes 256 more folds offered every cycle, in rotation and then to random destinations. All four queues full take exactly 128 tags and 2 waiting folds.
+     - All sources to one destination at one slot per cycle in strict round robin. A held destination takes exactly 32 queued, 5 buffered and 2 waiting folds. Each source in turn, with all 128 tags in use behind native backlogs and a fold quantum of 1, takes 256 more folds offered every cycle, in rotation and then to random destinations. Every source in turn then fills all four queues with exactly 128 tags and 2 waiting folds.
      - tag exhaustion, tag reuse while every tag is in use
    * - ``quanta``
      - Run lengths for twelve quantum pairs, zero on one side and on both, and a quantum loaded while turns run.

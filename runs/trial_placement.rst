@@ -98,9 +98,13 @@ each listed as a known weakness of the bench:
   changes no output;
 - two faults in the upper bits of the 32-bit counters' carry prefix, which
   need more than two million events to show;
-- a fault in the tag free list of source 3 that loses a tag freed while
-  the free map is empty and the next-tag register is full. Running the
-  tag-reuse phase of ``test=hotspot`` on all four sources did not catch it,
-  because the bench counts the free tags again only on source 0.
+- a fault in the tag free list of source 3 (``tag_load`` stuck at 1 inside
+  ``~tag_load`` in the logic of ``tag_give``), which should lose a tag freed
+  while the free map is empty and the next-tag register is full. The
+  tag-reuse phase of ``test=hotspot`` now runs on all four sources and
+  recounts the free tags of every source afterwards, and the mutant still
+  passes that run (9,203 cycles, 0 errors). Why the bench never reaches
+  the state that would show it is not yet understood, so this survivor
+  stays listed.
 
 The layout picture of place3 is trial_placement.png.

@@ -393,12 +393,14 @@ task automatic test_hotspot();
   unblock_destinations(4'b0010);
   wait_idle();
 
-  // freed tags taken again while every tag is in use, then all four queues full uses every tag
+  // freed tags taken again while every tag is in use
   reuse_tags(2, 16'h0c01);
   reuse_tags(0, 16'h0801);
   reuse_tags(3, 16'h1001);
   reuse_tags(1, 16'h0a01);
-  check_all_tags(0, 1);
+
+  // Recount on every source, because a tag lost during reuse shows only on its own source.
+  for (int s = 0; s < PIPES; s++) check_all_tags(s, (s + 1) % PIPES);
   check_counters_idle();
 endtask
 
