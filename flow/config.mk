@@ -39,9 +39,6 @@ export MAX_ROUTING_LAYER   = M7
 
 # placement
 export PLACE_DENSITY         = 0.60
-# With the HB delay cells free for hold repair, port buffering took HB3xp67 at every port, so
-# the port buffer is named.
-export BUFFER_PORTS_ARGS     = -buffer_cell BUFx2_ASAP7_75t_L
 # Repair works to 80% of the slew and capacitance limits, because a long net's routed wire
 # exceeds its estimate (one reset net read 397 ps against 320 at SS after routing).
 export SLEW_MARGIN           = 20

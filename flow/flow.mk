@@ -31,6 +31,7 @@ GRT_ODB     := $(flow_results)/5_1_grt.odb
 FILLED_ODB  := $(flow_results)/5_3_fillcell.odb
 ECO_FUNC_ODB  := $(flow_results)/5_4_eco_func.odb
 ECO_SHIFT_ODB := $(flow_results)/5_5_eco_shift.odb
+ECO_ROUTE_ODB := $(flow_results)/5_6_eco_route.odb
 ROUTED_ODB  := $(flow_results)/5_route.odb
 FINAL_ODB   := $(flow_results)/6_final.odb
 FINAL_GDS   := $(flow_results)/6_final.gds
@@ -45,7 +46,7 @@ place: $(flow_reports)/3_checks.ok
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTED_ODB)
-eco: $(ECO_SHIFT_ODB)
+eco: $(ECO_ROUTE_ODB)
 finish: $(FINAL_GDS)
 
 $(flow_results)/1_synth.odb: $(flow_rtl) flow/config.mk flow/loach_pfe_flow.sdc constraints/loach_pfe_func.sdc
@@ -85,11 +86,15 @@ $(GRT_ODB): $(CTS_ODB)
 $(FILLED_ODB): $(GRT_ODB) flow/pre_route.tcl
 	$(orfs) PRE_DETAIL_ROUTE_TCL=$(abspath flow/pre_route.tcl) do-5_2_route do-5_3_fillcell
 
-# Hold and electrical repair on the extracted wires, func first and shift after it, each routed
-# afresh when it made an edit
-ECO_HOLD_MARGIN ?= 5
+# Hold and electrical repair on the extracted wires: edits in func, then in shift, then one
+# route of the whole block (flow/eco.tcl). The route moves every wire, which can shift a path's
+# slack by several ps, so hold and setup are repaired to 8 ps.
+ECO_HOLD_MARGIN ?= 8
+ECO_SETUP_MARGIN ?= 8
+ECO_PORT_DISTANCE ?= 10
 eco_run = $(orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) SHIFT_SDC=$(abspath constraints/loach_pfe_shift.sdc) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_PORT_DISTANCE=$(ECO_PORT_DISTANCE)
 
 $(ECO_FUNC_ODB): $(FILLED_ODB) flow/eco.tcl flow/loach_pfe_flow.sdc constraints/loach_pfe_func.sdc
 	rm -f $@
@@ -103,10 +108,16 @@ $(ECO_SHIFT_ODB): $(ECO_FUNC_ODB) constraints/loach_pfe_shift.sdc
 		ECO_OUTPUT_STEM=5_5_eco_shift RUN_LOG_NAME_STEM=5_5_eco_shift
 	test -s $@
 
-# The ECO's incremental detailed route crashed on the routed layout (runs/eco_stage.rst), so the
-# finished layout is taken from detailed routing until the stage routes cleanly.
-$(ROUTED_ODB): $(FILLED_ODB)
-	$(orfs) do-5_route do-5_route.sdc
+$(ECO_ROUTE_ODB): $(ECO_SHIFT_ODB)
+	rm -f $@
+	$(eco_run) ECO_MODE=route ECO_INPUT=5_5_eco_shift.odb ECO_OUTPUT=5_6_eco_route.odb \
+		ECO_OUTPUT_STEM=5_6_eco_route RUN_LOG_NAME_STEM=5_6_eco_route
+	test -s $@
+
+# the finished layout is the ECO stage's
+$(ROUTED_ODB): $(ECO_ROUTE_ODB)
+	cp $(ECO_ROUTE_ODB) $@
+	$(orfs) do-5_route.sdc
 
 $(FINAL_GDS): $(ROUTED_ODB) flow/final_rc.tcl
 	$(orfs) do-finish
