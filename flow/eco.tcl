@@ -4,8 +4,9 @@
 #   route  route the block afresh once the edits are in, place fill, and time the new wires
 # An edit session times the extracted wires, with a placement estimate for each net that has no
 # wire or whose cells it moves, legalizes its new, moved and resized cells with every other cell
-# locked, and removes the wires of each net whose pins changed or moved. The route session then
-# routes every signal net from new guides (runs/eco_stage.rst gives the reason).
+# locked, removes the wires of each net whose pins changed or moved, and gives those nets new
+# route guides by an incremental global route. The route session then routes every signal net
+# from its guide (runs/eco_stage.rst gives the reason).
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -140,14 +141,22 @@ if {$mode eq "route"} {
         eco_report $report_file $lines
         exit
     }
+    # Every wire goes and the block is routed again from the guides: an untouched net keeps
+    # the guide of the flow's global route, and a changed net has the one that its edit session
+    # gave it. A detailed route over the old wires crashed (runs/eco_stage.rst), and new guides
+    # for every net moved the clock leaves and the slack by up to 35 ps.
+    set unguided 0
     foreach net [signal_nets $block] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+        if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unguided
+        }
     }
-    source $::env(FASTROUTE_TCL)
-    pin_access
-    global_route -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT_STEM)_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    if {$unguided} {
+        error "eco: $unguided nets without a route guide"
+    }
     source $::env(PROJECT_FLOW_DIR)/pre_route.tcl
     set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT_STEM)_drc.rpt -verbose 1]
     if {[env_var_exists_and_non_empty dbProcessNode]} {
@@ -232,6 +241,9 @@ foreach net [signal_nets $block] {
 
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
+# the global router follows the edits and guides only the nets that they change
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
 if {[llength $far]} {
     set core [$block getCoreArea]
@@ -305,7 +317,8 @@ foreach net [signal_nets $block] {
         }
     }
 }
-lappend lines "$touched nets changed, their wires removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT_STEM)_congestion.rpt
+lappend lines "$touched nets changed, their wires removed and their guides renewed"
 puts "eco: $touched nets changed"
 
 orfs_write_db $output

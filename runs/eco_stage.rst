@@ -2,11 +2,12 @@ ECO stage on the routed layout
 ==============================
 
 The ECO stage (``flow/eco.tcl``, ``make eco``) extracts the routed wires,
-reads them for each corner, repairs slew and hold in func and then hold in
-shift, legalizes the new cells with every old cell locked, and routes again
-the nets whose pins changed or moved. It was run twice. Neither run reached
-a routed layout, so the closing run's layout comes from detailed routing
-without it.
+reads them for each corner, repairs slew, capacitance, setup and hold in
+func and then hold in shift, legalizes the new cells with every old cell
+locked, and routes the block again. It was run four times (eco1 to eco4 in
+the table of runs). The first two did not reach a routed layout, the third
+routed but moved the slack, and the fourth is the stage as it now stands;
+its layout is the release layout.
 
 Trial on the first full run's layout
 ------------------------------------
@@ -54,3 +55,53 @@ of untouched nets lie outside their new guides. The stage now destroys
 every signal wire after the edits and routes the whole block from new
 guides, which costs a full detailed route (about 65 minutes and 33 GB
 here) but no guide mismatch. That version has not been run yet.
+
+Third run (eco3): one route from new guides
+-------------------------------------------
+
+The stage was split into two edit sessions (func, then shift) and one
+route session, so that the block is routed once. Each edit session reads
+the extracted wires over a placement estimate of every net, so that a net
+that lost its wires in an earlier session, or whose cells the session
+moves, is timed on its estimate. Hold and setup are repaired to 8 ps and
+slew and capacitance to 80% of the limits. In func, each output buffer
+more than 10 um from its pin moves to the pin, because ``merged3_valid``'s
+buffer sat 102 um from its pin with 46 ps of wire after it, which the
+Liberty view does not carry.
+
+The func session moved 75 output buffers, inserted 30 buffers on 26 nets
+for slew and capacitance and 230 hold buffers (609 endpoints under 8 ps),
+resized one cell for setup, and changed 1,423 nets; its estimate after the
+edits was +8.7 ps of setup at the slow corner and +8.0 ps of hold at the
+fast one. The shift session found hold at +8.3 ps (those nets on their
+estimates) and made no edit. The route session destroyed every signal wire,
+routed the block globally afresh (0 overflow) and in detail (0 violations,
+63 minutes, 33.5 GB). Extracted after routing, in func:
+
+======================  ==========  ==========
+Figure                  Slow        Fast
+======================  ==========  ==========
+setup                   -34.7 ps    +174.4 ps
+hold                    +17.8 ps    -15.1 ps
+pins over the slew      0
+limit
+======================  ==========  ==========
+
+Two things moved. Seven ``fold1_meta`` inputs to ``u_source1.skid_head``
+missed setup by up to 35.3 ps at SS: each had taken a second ``HB4xp67``
+hold cell (91.5 ps at SS) on a path that had 89.5 ps of setup on the
+closing layout, and the new route lengthened the net after the path's
+``OA211x2`` from 10.8 to 16.4 fF (+10 ps) and the hold cells' own nets
+(+7 ps). And 126 endpoints missed hold at FF, by up to 15.1 ps, on scan
+inputs inside ``u_source1`` and ``u_source3`` whose capture leaf buffer
+slowed: ``clkbuf_leaf_15_u_gate_source1`` went from 40.6 to 64.2 ps at FF
+on a rerouted clock net. A fresh global route gives every net, the clock
+tree's among them, a new guide, and so a new detailed route; slack then
+moves by tens of ps, more than any margin that the repair can keep.
+
+The route session now destroys every wire but keeps every guide: an
+untouched net is routed again along the guide of the flow's global route,
+and each edit session gives new guides to the nets it changes by an
+incremental global route around its edits. A trial on the closing layout
+showed that the incremental global route leaves the guides of untouched
+nets as they were (0 of 940 sampled nets changed) and guides the new nets.
