@@ -32,6 +32,7 @@ FILLED_ODB  := $(flow_results)/5_3_fillcell.odb
 ECO_FUNC_ODB  := $(flow_results)/5_4_eco_func.odb
 ECO_SHIFT_ODB := $(flow_results)/5_5_eco_shift.odb
 ECO_ROUTE_ODB := $(flow_results)/5_6_eco_route.odb
+ECO_SWAP_ODB  := $(flow_results)/5_7_eco_swap.odb
 ROUTED_ODB  := $(flow_results)/5_route.odb
 FINAL_ODB   := $(flow_results)/6_final.odb
 FINAL_GDS   := $(flow_results)/6_final.gds
@@ -46,7 +47,7 @@ place: $(flow_reports)/3_checks.ok
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTED_ODB)
-eco: $(ECO_ROUTE_ODB)
+eco: $(ECO_SWAP_ODB)
 finish: $(FINAL_GDS)
 
 $(flow_results)/1_synth.odb: $(flow_rtl) flow/config.mk flow/loach_pfe_flow.sdc constraints/loach_pfe_func.sdc
@@ -114,9 +115,17 @@ $(ECO_ROUTE_ODB): $(ECO_SHIFT_ODB)
 		ECO_OUTPUT_STEM=5_6_eco_route RUN_LOG_NAME_STEM=5_6_eco_route
 	test -s $@
 
+# setup misses left by the route, mended by SLVT twins without a wire change (flow/eco_swap.tcl)
+$(ECO_SWAP_ODB): $(ECO_ROUTE_ODB) flow/eco_swap.tcl
+	rm -f $@
+	$(orfs) run RUN_SCRIPT=$(abspath flow/eco_swap.tcl) ECO_INPUT=5_6_eco_route.odb ECO_SPEF=5_6_eco_route.spef \
+		ECO_OUTPUT=5_7_eco_swap.odb ECO_OUTPUT_STEM=5_7_eco_swap RUN_LOG_NAME_STEM=5_7_eco_swap \
+		ECO_SWAP_MARGIN=5 ECO_SWAP_HOLD_FLOOR=3
+	test -s $@
+
 # the finished layout is the ECO stage's
-$(ROUTED_ODB): $(ECO_ROUTE_ODB)
-	cp $(ECO_ROUTE_ODB) $@
+$(ROUTED_ODB): $(ECO_SWAP_ODB)
+	cp $(ECO_SWAP_ODB) $@
 	$(orfs) do-5_route.sdc
 
 $(FINAL_GDS): $(ROUTED_ODB) flow/final_rc.tcl

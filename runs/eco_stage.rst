@@ -105,3 +105,36 @@ and each edit session gives new guides to the nets it changes by an
 incremental global route around its edits. A trial on the closing layout
 showed that the incremental global route leaves the guides of untouched
 nets as they were (0 of 940 sampled nets changed) and guides the new nets.
+
+Fourth run (eco4): one route along the kept guides
+--------------------------------------------------
+
+The edit sessions made the same edits as in eco3 (75 output buffers moved,
+30 buffers for slew and capacitance, 230 hold buffers, 1,423 nets changed;
+the shift session again found hold at +8.3 ps and made no edit), and gave
+the changed nets new guides by the incremental global route. The route
+session destroyed every signal wire and routed the block in detail along
+the guides (0 violations, 1,431 nets without wires before it). Extracted
+after routing, in func:
+
+======================  ==========  ==========
+Figure                  Slow        Fast
+======================  ==========  ==========
+setup                   -7.7 ps     +176.8 ps
+hold                    +22.4 ps    +5.7 ps
+pins over the slew      30
+limit
+======================  ==========  ==========
+
+Keeping the guides held hold within 2.3 ps of the edit session's estimate,
+against 23 ps in eco3. Three ``fold1_meta`` inputs to
+``u_source1.skid_head`` still miss setup at SS (worst -7.2 ps in the sign-off
+corner's libraries), on the paths that took a second ``HB4xp67`` hold cell,
+and the new detailed route of ``net13835`` (a ``BUFx24`` with 142 loads and
+16.6 fF of wire) raised the slew at its far loads from 243 to 331 ps at FF.
+
+A route session that kept the untouched nets' wires as well, and routed only
+the changed nets, was tried on the same edits: the detailed router read 0
+violations over the first 20% of the die and 1,137,023 at 30%, as in eco2,
+and was stopped. Routing the changed nets alone over the old wires does not
+work with this router here, so the stage routes every net along its guide.
