@@ -138,3 +138,34 @@ the changed nets, was tried on the same edits: the detailed router read 0
 violations over the first 20% of the die and 1,137,023 at 30%, as in eco2,
 and was stopped. Routing the changed nets alone over the old wires does not
 work with this router here, so the stage routes every net along its guide.
+
+Swap stage (swap1) on eco4's layout
+-----------------------------------
+
+``flow/eco_swap.tcl`` (stage ``5_7_eco_swap``) reads the route session's
+extracted wires for both corners, takes every endpoint within 5 ps of setup
+at the slow corner, and gives each data cell on its worst path the SLVT
+twin of its master. The twins have the same footprint and pins, so no wire
+changes and only the GDS's threshold layers differ. A swap that would take
+hold at the fast corner under 3 ps, on that endpoint or anywhere, is
+undone. On eco4's layout it found 7 endpoints and made 42 swaps (the two
+``HB4xp67`` hold cells, the ``HB3xp67`` port buffer, ``NAND2x1``,
+``OA211x2`` and ``AOI21x1`` of each ``fold1_meta`` path), with no swap
+undone:
+
+======================  ==========  ==========
+Figure (flow's view)    Before      After
+======================  ==========  ==========
+setup, slow corner      -7.7 ps     +7.0 ps
+hold, fast corner       +5.7 ps     +5.7 ps
+pins over the slew      30          30
+limit
+======================  ==========  ==========
+
+The slew misses are the far loads of ``net13835``, the select of source 2's
+skid register multiplexers (``u_source2.skid_tail_valid`` through an
+``AND2x2`` into one ``BUFx24`` with 142 loads in a 9 by 17 um patch at the
+northeast corner). Their slew comes from the routed wire's resistance, not
+the driver: an SLVT driver moved the worst pin from 331.2 to 329.2 ps at
+FF. Mending it needs new buffers on that net and so another route, which
+this stop does not run.

@@ -27,6 +27,10 @@ eco1    ECO on full1        stopped     -         +5.0 (est)  -         -       
 grt2    global routing      +1.8        0         +4.0        0         not run   c    83,392
 eco2    ECO on full2        crashed     -         +5.0 (est)  -         2994102   c    83,392
 full2   GDS and sign-off    +11.1       0         -2.2        0         0         c    83,392
+eco3    ECO on full2        -34.7       not read  -15.1       0         0         c    83,392
+eco4    ECO on full2        -7.7        not read  +5.7        not read  0         c    83,392
+eco5    ECO on full2        stopped     -         -           -         1137023   c    83,392
+swap1   swap on eco4        +7.0        not read  +5.7        -         -         c    83,392
 ======  ==================  ==========  ========  ==========  ========  ========  ===  ========================
 
 Die a is 167.292 by 200.340 um, die b 167.454 by 200.340 um (core
