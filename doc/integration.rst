@@ -24,6 +24,24 @@ The top-level clock trunk must deliver ``core_clk`` at the southwest pin.
 The block's own trunk and tree start at that pin, so the latency at the
 block's registers counts from it.
 
+Clock latencies
+---------------
+
+Measured on the release layout (the closing run) by the project's clock
+measurement, from the clock pins to the register clock pins:
+
+==================================  ==========  ==========
+Figure                              SS          FF
+==================================  ==========  ==========
+``core_clk`` insertion delay        324.8 ps    238.2 ps
+``core_clk`` skew                   54.3 ps     52.7 ps
+==================================  ==========  ==========
+
+The latency at each regional gate, against its plan, is in the trunk plan.
+The Liberty models carry the clock latency of each clock pin (319.6 ps at
+SS, 266.3 ps at TT and 239.5 ps at FF for ``core_clk``), and the top
+balances its own registers against those figures.
+
 Power
 -----
 
@@ -51,6 +69,13 @@ the cell pins. The limit is 3% of the 0.7 V supply per rail, with 1.5 mW per
 macro on top of the macros' own Liberty power. The drop in the chip's bumps,
 redistribution layer and package above the M9 straps is not part of these
 figures and must be budgeted by the top.
+
+On the release layout, at the sign-off workload, the block drew 189.3 mW in
+func mode at TT and its static drop read 1.72% on
+VDD and 1.66% on VSS, so it takes a little over half of its 3% per rail and
+leaves the rest to the chip's bumps, redistribution layer and package. The
+power of shift mode was not measured: the sign-off workload is a func-mode
+simulation, and no shift-mode activity has been analysed.
 
 Port budgets
 ------------
@@ -165,3 +190,23 @@ tolerance is 4 ps, half the 8 ps hold uncertainty. The top should keep at
 least 10 ps of hold margin when it times the block from its models, for the
 model's tolerance and for the 4 to 6 ps by which a block's internal hold
 reads worse in flat timing than alone.
+
+Open misses
+-----------
+
+The release layout is not signed off. These misses stay open, each with its
+figure in the release notes of release 1.0:
+
+* hold at FF on eight paths from native data inputs to destination skid
+  registers, by at most 2.2 ps: the top should keep at least that much more
+  hold margin at the ``native*`` inputs, beyond the margin above;
+* the slew of 45 ``scan_en`` branch pins at ``u_config`` (436 ps at SS
+  against 320), which slows only the change of ``scan_en`` that the tester
+  rule above already gives a whole period, and at FF of 37 loads of one
+  more net (338 ps);
+* the clock-to-output of the Liberty models on the outputs that the Liberty
+  check names (``merged1_valid``, ``merged3_valid`` and
+  ``merged1_data[169]`` among them), up to 13 ps earlier than the block's
+  own timing (FF): the model is optimistic for the top's setup there, so
+  the top should time those outputs from the netlist and SPEF, or keep
+  13 ps more setup margin on them.

@@ -4,10 +4,14 @@ ECO stage on the routed layout
 The ECO stage (``flow/eco.tcl``, ``make eco``) extracts the routed wires,
 reads them for each corner, repairs slew, capacitance, setup and hold in
 func and then hold in shift, legalizes the new cells with every old cell
-locked, and routes the block again. It was run four times (eco1 to eco4 in
-the table of runs). The first two did not reach a routed layout, the third
-routed but moved the slack, and the fourth is the stage as it now stands;
-its layout is the release layout.
+locked, and routes the block again, with a metal-free swap stage after it.
+It was run five times (eco1 to eco5 in the table of runs). The first two
+did not reach a routed layout, the third routed but moved the slack, the
+fourth (with the swap stage, swap1) is the stage as it now stands, and the
+fifth was stopped. Sign-off of the fourth run's layout (rel2, below) closed
+slack and the Liberty check but failed DRC and LVS on its GDS, so the stage
+is not in the signed path and the release layout is the detailed router's
+(full2).
 
 Trial on the first full run's layout
 ------------------------------------
@@ -169,3 +173,56 @@ northeast corner). Their slew comes from the routed wire's resistance, not
 the driver: an SLVT driver moved the worst pin from 331.2 to 329.2 ps at
 FF. Mending it needs new buffers on that net and so another route, which
 this stop does not run.
+
+Sign-off of the swapped layout (rel2)
+-------------------------------------
+
+``finish``, ``make views`` and the views' Liberty check ran on swap1's
+layout in the working checkout (commit 1104348), and the sign-off command
+with ``--record`` and ``make -k -j4 own-checks`` ran side by side on a
+clean clone of commit 289eb1b holding those results. The sign-off command
+was stopped after 25 of its checks had reported, once DRC and LVS had
+failed, to make room for the release run; faults, record, clocks, sdc,
+constrained, exceptions, goals and the remaining own checks did not
+report. What reported:
+
+=====================  =================================================
+Check                  Result
+=====================  =================================================
+slack                  pass, 36 of 36 items: every mode and corner, worst
+                       setup +7.5 ps (func SS), worst hold +4.6 ps (shift
+                       FF)
+electrical             open: 30 pins over 320 ps at FF in func and shift,
+                       worst 331.2 ps, the far loads of ``net13835``
+drc                    fail: 28 wires, vias or pins of the database missing
+                       from the GDS; M2.S.2 (2), M2.S.6 (176), M3.S.6
+                       (1,271), V1.M2.EN.2 (17,013) and V1.S.3 (11) markers
+                       in the 72 windows that the deck ran on
+lvs                    fail on the same 28 missing shapes
+rebuilt, placement,    pass
+size, structure,
+design, grid, equiv,
+bench, coverage,
+macros, crossings,
+parasitics, corners,
+power, gatesim, ir,
+mutants, rtl
+Liberty check (own)    pass at SS, TT and FF: clock-to-output within 2.53
+                       ps, hold within 3.95 ps (SS), in the working
+                       checkout
+=====================  =================================================
+
+Moving the 75 output buffers to their pins closed the Liberty check: the
+``merged*_valid`` clock-to-output difference fell from 10.0, 11.7 and
+13.0 ps to under 2.6 ps at every corner.
+
+The flow's own detailed route writes patch shapes (``RECT`` in the DEF's
+wires) at many vias, such as the M2 extensions that enclose a ``V1``; the
+ECO route session's wires have none, and its DEF holds 484,000 lines of
+net wiring for 91,892 nets against 1,980,000 for 91,254 in full2's. The
+V1.M2.EN.2 markers are spread over every window the deck ran on, as that
+difference would give. Why the route session's detailed route writes no
+patches is not yet found: it runs on guides read from the database rather
+than made in the same session, without the flow's ``-droute_end_iter 64``
+and report options, and on a database that the edit sessions wrote. The
+stage stays out of the signed path until its GDS is clean.

@@ -31,6 +31,8 @@ eco3    ECO on full2        -34.7       not read  -15.1       0         0       
 eco4    ECO on full2        -7.7        not read  +5.7        not read  0         c    83,392
 eco5    ECO on full2        stopped     -         -           -         1137023   c    83,392
 swap1   swap on eco4        +7.0        not read  +5.7        -         -         c    83,392
+rel2    sign-off of swap1   +7.5        0         +4.6        -         17013+    c    83,392
+rel3    release run, full2  +11.1       0         -2.2        -         0         c    83,392
 ======  ==================  ==========  ========  ==========  ========  ========  ===  ========================
 
 Die a is 167.292 by 200.340 um, die b 167.454 by 200.340 um (core
