@@ -169,11 +169,14 @@ if {$mode eq "route"} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
+    # The database is written ahead of the extraction: extract_parasitics rewrites every wire in
+    # its own order and drops the router's patch shapes (150,354 of them on the closing layout,
+    # the via enclosures and minimum-area patches), which broke DRC in the GDS of run eco4.
+    orfs_write_db $output
     eco_extract $spef
     eco_read_parasitics $spef {}
     eco_constraints $sdc
     lappend lines [eco_figures "extracted after routing (func):"]
-    orfs_write_db $output
     eco_report $report_file $lines
     exit
 }
@@ -211,15 +214,18 @@ proc far_output_buffers {block limit} {
     return $far
 }
 set far {}
+set wide {}
 if {$mode eq "func"} {
     set far [far_output_buffers $block $::env(ECO_PORT_DISTANCE)]
+    source $::env(PROJECT_FLOW_DIR)/eco_split.tcl
+    set wide [eco_wide_nets $block $::env(ECO_SPLIT_FANOUT)]
 }
 
 # nothing to mend: the database passes on unchanged
 set hold_floor [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 set setup_floor [expr {min([sta::worst_slack -max -corner slow], [sta::worst_slack -max -corner fast])}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$hold_floor >= $hold_margin && ($mode eq "shift" || ($setup_floor >= 0 && $electrical == 0 && ![llength $far]))} {
+if {$hold_floor >= $hold_margin && ($mode eq "shift" || ($setup_floor >= 0 && $electrical == 0 && ![llength $far] && ![llength $wide]))} {
     lappend lines "no repair needed, database copied"
     file copy -force $input $output
     eco_report $report_file $lines
@@ -245,9 +251,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+set stale {}
 if {[llength $far]} {
     set core [$block getCoreArea]
-    set stale {}
     foreach item $far {
         lassign $item inst bterm
         set pin [$bterm getBBox]
@@ -264,8 +270,20 @@ if {[llength $far]} {
     }
     lappend lines "[llength $far] output buffers moved to their pins (over $::env(ECO_PORT_DISTANCE) um away)"
     puts "eco: [llength $far] output buffers moved to their pins"
+}
+if {[llength $wide]} {
+    foreach item $wide {
+        lappend stale [lindex $item 0]
+    }
+    set split [eco_split_wide_nets $block $::env(ECO_SPLIT_FANOUT) $::env(ECO_SPLIT_GROUP) $::env(ECO_SPLIT_CELL)]
+    foreach line $split {
+        lappend lines "split: $line"
+        puts "eco: split $line"
+    }
+}
+if {[llength $stale]} {
     eco_read_parasitics $spef [lsort -unique $stale]
-    lappend lines [eco_figures "estimated after moving the output buffers:"]
+    lappend lines [eco_figures "estimated after moving the output buffers and splitting the wide nets:"]
 }
 
 # Slew and capacitance are mended to 80% of the limits, as in the flow, since the new route

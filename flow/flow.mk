@@ -93,11 +93,16 @@ $(FILLED_ODB): $(GRT_ODB) flow/pre_route.tcl
 ECO_HOLD_MARGIN ?= 8
 ECO_SETUP_MARGIN ?= 8
 ECO_PORT_DISTANCE ?= 10
+# nets with more loads than this on one driver get a buffer per group of ECO_SPLIT_GROUP loads
+ECO_SPLIT_FANOUT ?= 100
+ECO_SPLIT_GROUP ?= 36
+ECO_SPLIT_CELL ?= BUFx12f_ASAP7_75t_L
 eco_run = $(orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) SHIFT_SDC=$(abspath constraints/loach_pfe_shift.sdc) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_PORT_DISTANCE=$(ECO_PORT_DISTANCE)
+	ECO_PORT_DISTANCE=$(ECO_PORT_DISTANCE) ECO_SPLIT_FANOUT=$(ECO_SPLIT_FANOUT) \
+	ECO_SPLIT_GROUP=$(ECO_SPLIT_GROUP) ECO_SPLIT_CELL=$(ECO_SPLIT_CELL)
 
-$(ECO_FUNC_ODB): $(FILLED_ODB) flow/eco.tcl flow/loach_pfe_flow.sdc constraints/loach_pfe_func.sdc
+$(ECO_FUNC_ODB): $(FILLED_ODB) flow/eco.tcl flow/eco_split.tcl flow/loach_pfe_flow.sdc constraints/loach_pfe_func.sdc
 	rm -f $@
 	$(eco_run) ECO_MODE=func ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_func.odb \
 		ECO_OUTPUT_STEM=5_4_eco_func RUN_LOG_NAME_STEM=5_4_eco_func
