@@ -138,6 +138,8 @@ if {$mode eq "route"} {
         # neither edit session changed a net: the routed database passes on unchanged
         lappend lines "no edit, database copied"
         file copy -force $input $output
+        # the copy keeps the input's date, cut to the second, which make would read as stale
+        file mtime $output [clock seconds]
         eco_report $report_file $lines
         exit
     }
@@ -228,6 +230,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 if {$hold_floor >= $hold_margin && ($mode eq "shift" || ($setup_floor >= 0 && $electrical == 0 && ![llength $far] && ![llength $wide]))} {
     lappend lines "no repair needed, database copied"
     file copy -force $input $output
+    file mtime $output [clock seconds]
     eco_report $report_file $lines
     exit
 }
