@@ -221,8 +221,67 @@ wires) at many vias, such as the M2 extensions that enclose a ``V1``; the
 ECO route session's wires have none, and its DEF holds 484,000 lines of
 net wiring for 91,892 nets against 1,980,000 for 91,254 in full2's. The
 V1.M2.EN.2 markers are spread over every window the deck ran on, as that
-difference would give. Why the route session's detailed route writes no
-patches is not yet found: it runs on guides read from the database rather
-than made in the same session, without the flow's ``-droute_end_iter 64``
-and report options, and on a database that the edit sessions wrote. The
-stage stays out of the signed path until its GDS is clean.
+difference would give. The cause, found in the next stop, is below.
+
+Cause of the lost patch shapes
+------------------------------
+
+The route session extracted its wires before it wrote the database, and
+``extract_parasitics`` rewrites every wire of the block in its own order.
+A session that read the closing layout (``5_3_fillcell.odb``) and only
+extracted, counting the wire codes of every net before and after, found:
+
+=====================  ==========  ==========
+Wire code              Before      After
+=====================  ==========  ==========
+path starts            1,876,796   91,250
+patch rectangles       150,354     0
+rule entries           972         120
+vias                   963,304     963,304
+pin connections        0           334,031
+=====================  ==========  ==========
+
+Every via stays, but every patch rectangle goes, which gives the
+V1.M2.EN.2 and spacing markers of rel2, and the rewritten wires lose most
+of their non-default rule entries. eco4's route database, read the same
+way, had one path start per net and no rectangle at all. The flow's own
+final report writes its database ahead of the extraction, which is why the
+flow's GDS was clean. The route session now writes its database before it
+extracts. The edit sessions' databases still carry rewritten wires, which
+the route session destroys before it routes.
+
+Sixth run (eco6): the database written ahead of the extraction
+--------------------------------------------------------------
+
+eco6 is ``make eco`` at commit c3cd793 on full2's routed layout, with the
+route session writing its database before it extracts, and with one more
+edit in the func session: each data net with more than 100 loads on one
+driver gets a buffer (``BUFx12f``) per group of at most 36 loads, cut by
+position across the longer side of its patch, because ``net13835``'s far
+loads went from 243 to 331 ps at FF when eco4 routed it again along the
+same guide. Five nets qualified, each on paths with over 100 ps of setup
+and hold slack on the flow's wires (``net13835``: 142 loads in 4 groups;
+``net14179``, ``net14159``, ``net14057``: 103 to 107 loads in 3 groups;
+``net15914``, the ring node's copy enable: 121 loads in 4 groups), 17
+buffers in all.
+
+The func session otherwise made eco4's edits (75 output buffers to their
+pins, repair of slew and capacitance to 80% of the limits, hold and setup
+to 8 ps) and changed 1,443 nets; the shift session found hold at +8.3 ps
+and made no edit. The route session destroyed every signal wire and routed
+the block along the guides in 62 minutes (0 violations, 32.9 GB). The swap stage
+then gave SLVT twins to 77 cells on 15 endpoints within 5 ps of setup,
+with no swap undone:
+
+======================  ==========  ==========  ==========
+Figure (flow's view)    Edits       Route       Swap
+                        (estimate)
+======================  ==========  ==========  ==========
+setup, slow corner      +8.7 ps     -11.0 ps    +6.5 ps
+hold, fast corner       +8.0 ps     +5.3 ps     +5.3 ps
+pins over the slew      0           0           0
+limit
+======================  ==========  ==========  ==========
+
+The swapped database's wires hold 151,003 patch rectangles and 990 rule
+entries (full2's: 150,354 and 972), counted the same way as above.

@@ -17,32 +17,32 @@ set_load 10 [all_outputs]
 set_case_analysis 0 [get_ports scan_en]
 
 # port budgets
-# core_clk budgets count from the mean register arrival, 261.1 ps after the clock pin
-# ring_clk budgets count from the mean register arrival, 221.6 ps after the clock pin
+# core_clk budgets count from the mean register arrival, 261.0 ps after the clock pin
+# ring_clk budgets count from the mean register arrival, 221.5 ps after the clock pin
 
-set_input_delay -clock core_clk -max 706.1 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
-set_input_delay -clock core_clk -min 261.1 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
+set_input_delay -clock core_clk -max 706.0 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
+set_input_delay -clock core_clk -min 261.0 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
 
-set_input_delay -clock core_clk -max 661.1 [get_ports {native*_valid native*_data}]
-set_input_delay -clock core_clk -min 261.1 [get_ports {native*_valid native*_data}]
+set_input_delay -clock core_clk -max 661.0 [get_ports {native*_valid native*_data}]
+set_input_delay -clock core_clk -min 261.0 [get_ports {native*_valid native*_data}]
 
-set_output_delay -clock core_clk -max 93.9 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
-set_output_delay -clock core_clk -min -261.1 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
+set_output_delay -clock core_clk -max 94.0 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
+set_output_delay -clock core_clk -min -261.0 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
 
-set_input_delay -clock ring_clk -max 3421.6 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 221.6 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 2978.4 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -221.6 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 3421.5 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 221.5 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 2978.5 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -221.5 [get_ports ring_out_*]
 
 # chains 0 to 14 hold the core_clk flops and chain 15 the ring_clk flops
-set_input_delay -clock core_clk -max 706.1 [get_ports {scan_in[14:0]}]
-set_input_delay -clock core_clk -min 261.1 [get_ports {scan_in[14:0]}]
-set_output_delay -clock core_clk -max 93.9 [get_ports {scan_out[14:0]}]
-set_output_delay -clock core_clk -min -261.1 [get_ports {scan_out[14:0]}]
-set_input_delay -clock ring_clk -max 3421.6 [get_ports {scan_in[15]}]
-set_input_delay -clock ring_clk -min 221.6 [get_ports {scan_in[15]}]
-set_output_delay -clock ring_clk -max 2978.4 [get_ports {scan_out[15]}]
-set_output_delay -clock ring_clk -min -221.6 [get_ports {scan_out[15]}]
+set_input_delay -clock core_clk -max 706.0 [get_ports {scan_in[14:0]}]
+set_input_delay -clock core_clk -min 261.0 [get_ports {scan_in[14:0]}]
+set_output_delay -clock core_clk -max 94.0 [get_ports {scan_out[14:0]}]
+set_output_delay -clock core_clk -min -261.0 [get_ports {scan_out[14:0]}]
+set_input_delay -clock ring_clk -max 3421.5 [get_ports {scan_in[15]}]
+set_input_delay -clock ring_clk -min 221.5 [get_ports {scan_in[15]}]
+set_output_delay -clock ring_clk -max 2978.5 [get_ports {scan_out[15]}]
+set_output_delay -clock ring_clk -min -221.5 [get_ports {scan_out[15]}]
 
 # clock crossings
 # ring words are held while their load toggle is synchronized, so one core period bounds them

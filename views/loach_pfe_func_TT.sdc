@@ -17,32 +17,32 @@ set_load 10 [all_outputs]
 set_case_analysis 0 [get_ports scan_en]
 
 # port budgets
-# core_clk budgets count from the mean register arrival, 210.5 ps after the clock pin
-# ring_clk budgets count from the mean register arrival, 173.9 ps after the clock pin
+# core_clk budgets count from the mean register arrival, 210.3 ps after the clock pin
+# ring_clk budgets count from the mean register arrival, 173.8 ps after the clock pin
 
-set_input_delay -clock core_clk -max 655.5 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
-set_input_delay -clock core_clk -min 210.5 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
+set_input_delay -clock core_clk -max 655.3 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
+set_input_delay -clock core_clk -min 210.3 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
 
-set_input_delay -clock core_clk -max 610.5 [get_ports {native*_valid native*_data}]
-set_input_delay -clock core_clk -min 210.5 [get_ports {native*_valid native*_data}]
+set_input_delay -clock core_clk -max 610.3 [get_ports {native*_valid native*_data}]
+set_input_delay -clock core_clk -min 210.3 [get_ports {native*_valid native*_data}]
 
-set_output_delay -clock core_clk -max 144.5 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
-set_output_delay -clock core_clk -min -210.5 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
+set_output_delay -clock core_clk -max 144.7 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
+set_output_delay -clock core_clk -min -210.3 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
 
-set_input_delay -clock ring_clk -max 3373.9 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 173.9 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 3026.1 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -173.9 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 3373.8 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 173.8 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 3026.2 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -173.8 [get_ports ring_out_*]
 
 # chains 0 to 14 hold the core_clk flops and chain 15 the ring_clk flops
-set_input_delay -clock core_clk -max 655.5 [get_ports {scan_in[14:0]}]
-set_input_delay -clock core_clk -min 210.5 [get_ports {scan_in[14:0]}]
-set_output_delay -clock core_clk -max 144.5 [get_ports {scan_out[14:0]}]
-set_output_delay -clock core_clk -min -210.5 [get_ports {scan_out[14:0]}]
-set_input_delay -clock ring_clk -max 3373.9 [get_ports {scan_in[15]}]
-set_input_delay -clock ring_clk -min 173.9 [get_ports {scan_in[15]}]
-set_output_delay -clock ring_clk -max 3026.1 [get_ports {scan_out[15]}]
-set_output_delay -clock ring_clk -min -173.9 [get_ports {scan_out[15]}]
+set_input_delay -clock core_clk -max 655.3 [get_ports {scan_in[14:0]}]
+set_input_delay -clock core_clk -min 210.3 [get_ports {scan_in[14:0]}]
+set_output_delay -clock core_clk -max 144.7 [get_ports {scan_out[14:0]}]
+set_output_delay -clock core_clk -min -210.3 [get_ports {scan_out[14:0]}]
+set_input_delay -clock ring_clk -max 3373.8 [get_ports {scan_in[15]}]
+set_input_delay -clock ring_clk -min 173.8 [get_ports {scan_in[15]}]
+set_output_delay -clock ring_clk -max 3026.2 [get_ports {scan_out[15]}]
+set_output_delay -clock ring_clk -min -173.8 [get_ports {scan_out[15]}]
 
 # clock crossings
 # ring words are held while their load toggle is synchronized, so one core period bounds them

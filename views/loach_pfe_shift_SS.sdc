@@ -19,25 +19,25 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 
 # port budgets
-# scan_clk budgets count from the mean register arrival, 259.7 ps after the clock pin
+# scan_clk budgets count from the mean register arrival, 259.5 ps after the clock pin
 
 # the tester takes 40% of the shift period on either side of a chain
-set_input_delay -clock scan_clk -max 4259.7 [get_ports scan_in*]
-set_input_delay -clock scan_clk -min 259.7 [get_ports scan_in*]
-set_output_delay -clock scan_clk -max 3740.3 [get_ports scan_out*]
-set_output_delay -clock scan_clk -min -259.7 [get_ports scan_out*]
+set_input_delay -clock scan_clk -max 4259.5 [get_ports scan_in*]
+set_input_delay -clock scan_clk -min 259.5 [get_ports scan_in*]
+set_output_delay -clock scan_clk -max 3740.5 [get_ports scan_out*]
+set_output_delay -clock scan_clk -min -259.5 [get_ports scan_out*]
 
 # functional ports keep their budgets while the chip shifts
-set_input_delay -clock scan_clk -max 704.7 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
-set_input_delay -clock scan_clk -min 259.7 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
+set_input_delay -clock scan_clk -max 704.5 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
+set_input_delay -clock scan_clk -min 259.5 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
 
-set_input_delay -clock scan_clk -max 659.7 [get_ports {native*_valid native*_data}]
-set_input_delay -clock scan_clk -min 259.7 [get_ports {native*_valid native*_data}]
+set_input_delay -clock scan_clk -max 659.5 [get_ports {native*_valid native*_data}]
+set_input_delay -clock scan_clk -min 259.5 [get_ports {native*_valid native*_data}]
 
-set_output_delay -clock scan_clk -max 95.3 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
-set_output_delay -clock scan_clk -min -259.7 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
+set_output_delay -clock scan_clk -max 95.5 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
+set_output_delay -clock scan_clk -min -259.5 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
 
-set_input_delay -clock scan_clk -max 3459.7 [get_ports ring_in_*]
-set_input_delay -clock scan_clk -min 259.7 [get_ports ring_in_*]
-set_output_delay -clock scan_clk -max 2940.3 [get_ports ring_out_*]
-set_output_delay -clock scan_clk -min -259.7 [get_ports ring_out_*]
+set_input_delay -clock scan_clk -max 3459.5 [get_ports ring_in_*]
+set_input_delay -clock scan_clk -min 259.5 [get_ports ring_in_*]
+set_output_delay -clock scan_clk -max 2940.5 [get_ports ring_out_*]
+set_output_delay -clock scan_clk -min -259.5 [get_ports ring_out_*]

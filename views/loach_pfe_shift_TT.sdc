@@ -19,25 +19,25 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 
 # port budgets
-# scan_clk budgets count from the mean register arrival, 209.1 ps after the clock pin
+# scan_clk budgets count from the mean register arrival, 209.0 ps after the clock pin
 
 # the tester takes 40% of the shift period on either side of a chain
-set_input_delay -clock scan_clk -max 4209.1 [get_ports scan_in*]
-set_input_delay -clock scan_clk -min 209.1 [get_ports scan_in*]
-set_output_delay -clock scan_clk -max 3790.9 [get_ports scan_out*]
-set_output_delay -clock scan_clk -min -209.1 [get_ports scan_out*]
+set_input_delay -clock scan_clk -max 4209.0 [get_ports scan_in*]
+set_input_delay -clock scan_clk -min 209.0 [get_ports scan_in*]
+set_output_delay -clock scan_clk -max 3791.0 [get_ports scan_out*]
+set_output_delay -clock scan_clk -min -209.0 [get_ports scan_out*]
 
 # functional ports keep their budgets while the chip shifts
-set_input_delay -clock scan_clk -max 654.1 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
-set_input_delay -clock scan_clk -min 209.1 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
+set_input_delay -clock scan_clk -max 654.0 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
+set_input_delay -clock scan_clk -min 209.0 [get_ports {fold*_valid fold*_desc fold*_meta fold*_dest}]
 
-set_input_delay -clock scan_clk -max 609.1 [get_ports {native*_valid native*_data}]
-set_input_delay -clock scan_clk -min 209.1 [get_ports {native*_valid native*_data}]
+set_input_delay -clock scan_clk -max 609.0 [get_ports {native*_valid native*_data}]
+set_input_delay -clock scan_clk -min 209.0 [get_ports {native*_valid native*_data}]
 
-set_output_delay -clock scan_clk -max 145.9 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
-set_output_delay -clock scan_clk -min -209.1 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
+set_output_delay -clock scan_clk -max 146.0 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
+set_output_delay -clock scan_clk -min -209.0 [get_ports {fold*_ready native*_ready merged*_valid merged*_data}]
 
-set_input_delay -clock scan_clk -max 3409.1 [get_ports ring_in_*]
-set_input_delay -clock scan_clk -min 209.1 [get_ports ring_in_*]
-set_output_delay -clock scan_clk -max 2990.9 [get_ports ring_out_*]
-set_output_delay -clock scan_clk -min -209.1 [get_ports ring_out_*]
+set_input_delay -clock scan_clk -max 3409.0 [get_ports ring_in_*]
+set_input_delay -clock scan_clk -min 209.0 [get_ports ring_in_*]
+set_output_delay -clock scan_clk -max 2991.0 [get_ports ring_out_*]
+set_output_delay -clock scan_clk -min -209.0 [get_ports ring_out_*]
