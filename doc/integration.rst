@@ -27,19 +27,19 @@ block's registers counts from it.
 Clock latencies
 ---------------
 
-Measured on the release layout (the closing run) by the project's clock
-measurement, from the clock pins to the register clock pins:
+Measured on the signed layout (run rel4, the ECO stage's layout) by the
+project's clock measurement, from the clock pins to the register clock pins:
 
 ==================================  ==========  ==========
 Figure                              SS          FF
 ==================================  ==========  ==========
-``core_clk`` insertion delay        324.8 ps    238.2 ps
-``core_clk`` skew                   54.3 ps     52.7 ps
+``core_clk`` insertion delay        322.0 ps    235.6 ps
+``core_clk`` skew                   51.2 ps     49.9 ps
 ==================================  ==========  ==========
 
 The latency at each regional gate, against its plan, is in the trunk plan.
-The Liberty models carry the clock latency of each clock pin (319.6 ps at
-SS, 266.3 ps at TT and 239.5 ps at FF for ``core_clk``), and the top
+The Liberty models carry the clock latency of each clock pin (316.3 ps at
+SS, 263.2 ps at TT and 236.5 ps at FF for ``core_clk``), and the top
 balances its own registers against those figures.
 
 Power
@@ -70,7 +70,7 @@ macro on top of the macros' own Liberty power. The drop in the chip's bumps,
 redistribution layer and package above the M9 straps is not part of these
 figures and must be budgeted by the top.
 
-On the release layout, at the sign-off workload, the block drew 189.3 mW in
+On the signed layout (run rel4), at the sign-off workload, the block drew 189.3 mW in
 func mode at TT and its static drop read 1.72% on
 VDD and 1.66% on VSS, so it takes a little over half of its 3% per rail and
 leaves the rest to the chip's bumps, redistribution layer and package. The
@@ -191,22 +191,17 @@ least 10 ps of hold margin when it times the block from its models, for the
 model's tolerance and for the 4 to 6 ps by which a block's internal hold
 reads worse in flat timing than alone.
 
-Open misses
------------
+Known limits
+------------
 
-The release layout is not signed off. These misses stay open, each with its
-figure in the release notes of release 1.0:
-
-* hold at FF on eight paths from native data inputs to destination skid
-  registers, by at most 2.2 ps: the top should keep at least that much more
-  hold margin at the ``native*`` inputs, beyond the margin above;
-* the slew of 45 ``scan_en`` branch pins at ``u_config`` (436 ps at SS
-  against 320), which slows only the change of ``scan_en`` that the tester
-  rule above already gives a whole period, and at FF of 37 loads of one
-  more net (338 ps);
-* the clock-to-output of the Liberty models on the outputs that the Liberty
-  check names (``merged1_valid``, ``merged3_valid`` and
-  ``merged1_data[169]`` among them), up to 13 ps earlier than the block's
-  own timing (FF): the model is optimistic for the top's setup there, so
-  the top should time those outputs from the netlist and SPEF, or keep
-  13 ps more setup margin on them.
+The signed layout (run rel4) passes every check of the sign-off command and
+every own check. Its worst hold slack inside the block is +4.2 ps at FF
+(``native0_data[66]`` to ``u_dest0.skid_tail[66]`` in shift, +5.7 ps in
+func), on the paths from the native data inputs to the destination skid
+registers. That is less than the 4 to 6 ps by which flat timing at a top
+has read a block's internal hold worse than the block alone, so a flat
+timing of the top may show hold misses of up to about 2 ps on those
+paths, and the top should time them flat. The Liberty models stay within
+3.7 ps of the block's own timing at every corner. Release 1.0 holds an
+earlier layout whose misses its release notes list; a top should take the
+views of the signed layout instead.

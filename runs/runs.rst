@@ -33,6 +33,10 @@ eco5    ECO on full2        stopped     -         -           -         1137023 
 swap1   swap on eco4        +7.0        not read  +5.7        -         -         c    83,392
 rel2    sign-off of swap1   +7.5        0         +4.6        -         17013+    c    83,392
 rel3    release run, full2  +11.1       0         -2.2        -         0         c    83,392
+eco6    ECO on full2        -11.0       not read  +5.3        not read  0         c    83,392
+swap2   swap on eco6        +6.5        not read  +5.3        -         -         c    83,392
+sig6    sign-off, part      +6.1        0         +4.2        -         0         c    83,392
+rel4    sign-off of swap2   +6.1        0         +4.2        -         0         c    83,392
 ======  ==================  ==========  ========  ==========  ========  ========  ===  ========================
 
 Die a is 167.292 by 200.340 um, die b 167.454 by 200.340 um (core
@@ -58,3 +62,14 @@ eco_stage.rst: eco1 was stopped in its detailed route to keep memory for
 the closing run, and eco2's detailed route crashed (its DRC column is the
 router's count at the end of its first pass). Their hold is the estimate
 after the edits, before any routing.
+
+eco3 to eco6, swap1 and swap2 are the ECO stage's later runs and rel2 the
+sign-off of swap1, all recorded in eco_stage.rst; rel3 is the release run
+of full2 (release_run.rst). eco6 is the first ECO run whose route keeps the
+router's patch shapes (its database is written ahead of the extraction).
+sig6 is ``signoff run --only drc,lvs,slack,electrical,routing`` on swap2's
+finished layout in the working checkout, and rel4 the full sign-off of the
+same layout with ``--record`` on a clean clone, which gave SIGNOFF PASS
+(signoff_eco_run.rst). The WNS and hold columns of eco6 and swap2 are the
+flow's own extracted reading at SS and FF; those of sig6 and rel4 are the
+sign-off command's, over every mode and corner.

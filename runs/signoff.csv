@@ -2,16 +2,16 @@ name,figure,value
 loach_pfe,bench_cycles,3822
 loach_pfe,bench_fold_slots_per_kcycle,4000
 loach_pfe,bench_merged_slots_per_kcycle,4000
-loach_pfe,cell_area_um2,13591.9
+loach_pfe,cell_area_um2,13662.9
 loach_pfe,core_area_um2,32758
 loach_pfe,die_area_um2,33547.7
 loach_pfe,excepted_endpoints,1756
 loach_pfe,exceptions,11
-loach_pfe,hold_slack_ns,-0.002225
+loach_pfe,hold_slack_ns,0.004241
 loach_pfe,max_delays_ns,0.889
 loach_pfe,period_ns,0.889
-loach_pfe,power_mw,189.253
-loach_pfe,setup_slack_ns,0.0111
+loach_pfe,power_mw,189.33
+loach_pfe,setup_slack_ns,0.006123
 loach_pfe,synth_cells,83392
 loach_pfe,timed_endpoints,73372
-loach_pfe,wire_length_um,633015
+loach_pfe,wire_length_um,634011

@@ -1,8 +1,8 @@
 """Count the wire codes of every signal net in one or more OpenROAD databases.
 
-Usage: openroad -python -exit scripts/wire_codes.py DB.odb [--extract RULES] ...
+Usage: openroad -python -exit scripts/wire_codes.py DB.odb [--extract RULES]
 
-For each database it prints the number of path starts, patch rectangles, rule entries, vias and
+It prints the number of path starts, patch rectangles, rule entries, vias and
 pin connections over all signal nets. With --extract RULES it extracts the wires after the first
 count and counts them again, which shows what extract_parasitics does to the wires (the ECO stage's
 record in runs/eco_stage.rst was made so).
@@ -56,17 +56,19 @@ def main(args):
         at = args.index("--extract")
         rules = args[at + 1]
         del args[at:at + 2]
-    if not args:
-        raise SystemExit("usage: wire_codes.py DB.odb [--extract RULES] ...")
-    for path in args:
-        design = Design(Tech())
-        design.readDb(path)
-        block = design.getBlock()
-        show(f"{path}:", count(block))
-        if rules:
-            design.evalTclString("define_process_corner -ext_model_index 0 X")
-            design.evalTclString(f"extract_parasitics -ext_model_file {rules}")
-            show(f"{path} after extract_parasitics:", count(block))
+    if len(args) != 1:
+        raise SystemExit("usage: wire_codes.py DB.odb [--extract RULES]")
+    path = args[0]
+    # one database a session: the Tech object must outlive the design that reads into it
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    block = design.getBlock()
+    show(f"{path}:", count(block))
+    if rules:
+        design.evalTclString("define_process_corner -ext_model_index 0 X")
+        design.evalTclString(f"extract_parasitics -ext_model_file {rules}")
+        show(f"{path} after extract_parasitics:", count(block))
 
 
 main(sys.argv[1:])
