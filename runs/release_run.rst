@@ -1,5 +1,5 @@
-Release run (rel3)
-==================
+Release runs (rel3, rel5)
+=========================
 
 What was run
 ------------
@@ -86,3 +86,22 @@ passes (0 of 1 locked files missing or changed). ``frozen`` has nothing to
 judge, and ``antenna`` and ``levels`` do not apply to this kit and this flat
 block. The project's own checks were not run again for the release run;
 their results on these results are the closing run's.
+
+Release run of release 1.1 (rel5)
+---------------------------------
+
+``signoff run signoff/loach_pfe.toml -j 8 --release --out
+build/signoff/release`` ran on a clean clone of commit fa92d3b holding the
+ECO stage's finished layout and its views (run eco6 after the swap stage,
+the layout that rel4 signed off, runs/signoff_eco_run.rst), with the
+clone's committed files dated before them so that nothing was rebuilt, and
+with an empty home folder. It took 33 minutes and ended with::
+
+   SIGNOFF PASS loach_pfe: 30 passed; not applicable: lock, frozen, antenna, levels
+   figures: bench_fold_slots_per_kcycle=4000 bench_merged_slots_per_kcycle=4000 bench_cycles=3822 synth_cells=83392 die_area_um2=33548 core_area_um2=32758 cell_area_um2=13663 wire_length_um=6.3401e+05 power_mw=189.33 period_ns=0.889 setup_slack_ns=0.006123 hold_slack_ns=0.004241 timed_endpoints=73372 exceptions=11 excepted_endpoints=1756 max_delays_ns=0.889
+
+Every check passed every item, record among them (the run's figures equal
+rel4's in runs/signoff.csv). lock, frozen, antenna and levels were not
+applicable for the reasons above; ``signoff lock`` in the working checkout
+passes. The project's own checks were not run again for the release run;
+their results on this layout are rel4's, on the same results.

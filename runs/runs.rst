@@ -37,6 +37,7 @@ eco6    ECO on full2        -11.0       not read  +5.3        not read  0       
 swap2   swap on eco6        +6.5        not read  +5.3        -         -         c    83,392
 sig6    sign-off, part      +6.1        0         +4.2        -         0         c    83,392
 rel4    sign-off of swap2   +6.1        0         +4.2        -         0         c    83,392
+rel5    release run, swap2  +6.1        0         +4.2        -         0         c    83,392
 ======  ==================  ==========  ========  ==========  ========  ========  ===  ========================
 
 Die a is 167.292 by 200.340 um, die b 167.454 by 200.340 um (core
@@ -70,6 +71,7 @@ router's patch shapes (its database is written ahead of the extraction).
 sig6 is ``signoff run --only drc,lvs,slack,electrical,routing`` on swap2's
 finished layout in the working checkout, and rel4 the full sign-off of the
 same layout with ``--record`` on a clean clone, which gave SIGNOFF PASS
-(signoff_eco_run.rst). The WNS and hold columns of eco6 and swap2 are the
+(signoff_eco_run.rst); rel5 is the release run of the same layout, which also
+gave SIGNOFF PASS (release_run.rst). The WNS and hold columns of eco6 and swap2 are the
 flow's own extracted reading at SS and FF; those of sig6 and rel4 are the
 sign-off command's, over every mode and corner.
