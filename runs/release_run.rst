@@ -29,7 +29,7 @@ Checks
 =============  ======  ============================================================
 Check          Result  Items
 =============  ======  ============================================================
-lock           N/A     there is no ../shared/lock, so nothing was compared
+lock           N/A     no copy of the locked limits beside the clone
 frozen         N/A     the configuration freezes nothing
 rebuilt        PASS    10 of 10 items passed, 2 s
 antenna        N/A     the kit has no antenna rules

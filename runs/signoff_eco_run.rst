@@ -65,9 +65,11 @@ exceptions     PASS    3 of 3
 rebuilt        PASS    10 of 10
 goals          PASS    4 of 4
 faults         PASS    11 of 11
-lock, frozen,  N/A     no lock beside the clone; nothing frozen; no antenna
-antenna,               rules in the kit; no hardened block; record written
-levels, record
+lock           N/A     no copy of the locked limits beside the clone
+frozen         N/A     the configuration freezes nothing
+antenna        N/A     the kit has no antenna rules
+levels         N/A     no hardened block among the macros
+record         N/A     ``--record`` wrote runs/signoff.csv
 =============  ======  ==================================================
 
 Worst paths
