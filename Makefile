@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/picture.mk
 include flow/views.mk
 include tests/faults.mk
+include eco/eco.mk
 
 # checks of every landing
 ci: check-function gate-check counter-proof check-early check-floorplan
