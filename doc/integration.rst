@@ -155,8 +155,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the final layout into
-``build/views``. The LEF, Liberty and SDC views are also committed in
-``views/``, and every sign-off run compares them with freshly built ones.
+``build/views``. The GDS is the flow's final stream with the date of the
+library and of every structure set to 1 January 1970, so that the same
+layout always gives the same checksum. The LEF, Liberty and SDC views are
+also committed in ``views/``, and every sign-off run compares them with
+freshly built ones.
 
 =================================  ================================================
 View                               Contents

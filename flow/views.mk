@@ -31,9 +31,10 @@ views_small := $(VIEWS_DIR)/loach_pfe.lef \
 views: $(VIEWS_DIR)/loach_pfe.gds $(VIEWS_DIR)/loach_pfe.v $(views_small) \
 	$(foreach corner,$(views_corners),$(VIEWS_DIR)/loach_pfe_$(corner).spef)
 
-$(VIEWS_DIR)/loach_pfe.gds: $(VIEWS_GDS)
+# the library and structure dates are fixed, so that the same layout gives the same checksum
+$(VIEWS_DIR)/loach_pfe.gds: $(VIEWS_GDS) scripts/gds_fixed_dates.py
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	python3 scripts/gds_fixed_dates.py $< $@
 
 $(VIEWS_DIR)/loach_pfe.lef $(VIEWS_DIR)/loach_pfe.v &: $(views_database) flow/views_abstract.tcl
 	mkdir -p $(views_work)
