@@ -53,12 +53,12 @@ First review
      - medium
      - At 2.2 W/mm2 with feeds at a 50 um pitch, static drop scales to about 3.8%, and 5% over a macro cluster.
      - Feeds at a 40 um pitch per rail with one over each macro cluster, and a dense M8 and M9 mesh.
-     - power grid analysis at the floorplan, then the sign-off drop check. First full run: the project's analysis of the placed grid reads 1.34% (VDD) and 1.86% (VSS) at 54 mW of default activity, but sign-off reads 4.13% and 5.15% at the workload's 188.7 mW, so the case stays open (signoff/pending).
+     - power grid analysis at the floorplan, then the sign-off drop check. In run rel4, the sign-off of the released layout, the sign-off drop check reads 1.72% on VDD and 1.66% on VSS, and the project's analysis of the placed grid reads 1.69% and 1.46%, all within the specification's 3% limit. The figures are estimates, because the macros have a typical view only, and they are given in the Power, drop and clocks section of the run record Sign-off run on the ECO stage's layout (rel4).
    * - DR-8
      - medium
      - The SRAM clock lead is about 18 ps at FF. Interface flops then miss the macro's 50 ps hold by about 2 ps on 1,280 pins.
      - The early SRAM clock stays, and hold buffers are budgeted in the channels and the cell count.
-     - hold at FF after the clock tree. First full run: the SRAM clocks lead their flops by about 15 ps at SS, and the worst hold slack at the 2,304 macro input pins is +0.94 ps at FF with the flow's extracted parasitics, so no macro input misses; the remaining hold misses are elsewhere (signoff/pending).
+     - hold at FF after the clock tree. In run rel4, the sign-off of the released layout, no path misses hold in either mode at any corner. The worst hold slack is +4.2 ps at FF in shift mode (+5.7 ps in func), from ``native0_data[66]`` to ``u_dest0.skid_tail[66]``, so every macro input pin holds by at least that much, as an estimate from the macros' typical view. The paths are listed in the Worst paths section of the run record Sign-off run on the ECO stage's layout (rel4).
    * - DR-9
      - low
      - The enable path from ``foldP_valid`` to its gate left out the ICG enable setup and OCV.
