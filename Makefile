@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/loach_pfe.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci check-function check-early check-floorplan signoff own-checks grid-ir grid-ir-one-bump scan-shift scan-shift-cut reset-xcheck clock-report clean picture picture-final
+.PHONY: all ci check-function check-early check-floorplan signoff signoff-release-1.1 own-checks grid-ir grid-ir-one-bump scan-shift scan-shift-cut reset-xcheck clock-report clean picture picture-final
 
 all: place
 
@@ -26,8 +26,11 @@ check-floorplan: place
 
 # full sign-off, outside CI: the flow to GDS, the command, then the project's own checks. Every
 # part runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
-signoff: finish views
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. signoff is release 1.2's (the ECO
+# layout, eco/eco.mk); release 1.1's layout stays buildable and is signed by signoff-release-1.1.
+signoff: eco-signoff
+
+signoff-release-1.1: finish views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k -j4 own-checks || status=1; \

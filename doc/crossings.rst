@@ -5,28 +5,31 @@ The block has two functional clock domains, ``core_clk`` and ``ring_clk``,
 which are asynchronous to each other. Every signal between them passes
 between ``pfe_ring_node`` on ``ring_clk`` and ``pfe_config`` on the ungated
 branch of ``core_clk``. Four single-bit levels cross through two-flop
-synchronizers (``pfe_sync``), and two groups of held data are sampled under
+synchronizers (``pfe_sync``), and from release 1.2 the eight STATUS bits as
+well, one synchronizer each. Two groups of held data are sampled under
 an enable that is derived from one of those synchronizers. Each reset pin
 passes a two-flop reset synchronizer (``pfe_reset_sync``) in its own domain.
 
 Crossings
 ---------
 
-=======================  ===============  ============================  =======================================  ==============================
-Signal                   From             To                            Scheme                                   Reset of the source flop
-=======================  ===============  ============================  =======================================  ==============================
-``core_rst_n``           pin              ``u_core_reset_sync``         reset synchronizer                       none
-``ring_rst_n``           pin              ``u_ring_reset_sync``         reset synchronizer                       none
-``cfg_toggle``           ring node        ``u_config.u_sync_toggle``    synchronizer                             ring reset, 0
-``cfg_enable``,          ring node        ``u_config`` core copy        held data, qualified by                  ring reset, 4'hF and 8'd1
-``cfg_quantum_fold``,                                                   ``u_sync_toggle``
+=======================  ===============  ==============================  =======================================  ==============================
+Signal                   From             To                              Scheme                                   Reset of the source flop
+=======================  ===============  ==============================  =======================================  ==============================
+``core_rst_n``           pin              ``u_core_reset_sync``           reset synchronizer                       none
+``ring_rst_n``           pin              ``u_ring_reset_sync``           reset synchronizer                       none
+``cfg_toggle``           ring node        ``u_config.u_sync_toggle``      synchronizer                             ring reset, 0
+``cfg_enable``,          ring node        ``u_config`` core copy          held data, qualified by                  ring reset, 4'hF and 8'd1
+``cfg_quantum_fold``,                                                     ``u_sync_toggle``
 ``cfg_quantum_native``
-``stale``                ``u_config``     ``u_ring_node.u_sync_stale``  synchronizer                             core reset, 1
-``snap_req``             ring node        ``u_config.u_sync_req``       synchronizer                             ring reset, 0
-``snap_ack``             ``u_config``     ``u_ring_node.u_sync_ack``    synchronizer                             none, held during core reset
-``snap_hold``            ``u_config``     ``u_ring_node`` copy          held data, qualified by                  none
-                                                                        ``u_sync_ack``
-=======================  ===============  ============================  =======================================  ==============================
+``stale``                ``u_config``     ``u_ring_node.u_sync_stale``    synchronizer                             core reset, 1
+``snap_req``             ring node        ``u_config.u_sync_req``         synchronizer                             ring reset, 0
+``snap_ack``             ``u_config``     ``u_ring_node.u_sync_ack``      synchronizer                             none, held during core reset
+``snap_hold``            ``u_config``     ``u_ring_node`` copy            held data, qualified by                  none
+                                                                          ``u_sync_ack``
+``status`` (8 bits,      ``u_config``     ``u_ring_node.u_sync_status``    synchronizer, one per bit                core reset, 8'hFF
+release 1.2)
+=======================  ===============  ==============================  =======================================  ==============================
 
 Each synchronizer's first stage takes exactly one flop output of the other
 domain, or one reset pin, and feeds only the second stage. The synchronizer
@@ -108,6 +111,26 @@ rise again only after a new request, and the ring raises a request only from
 idle, after it has loaded the copy. The ring loads ``snap_hold`` only in
 ``snap_release`` with ``u_sync_ack`` low, at least two ring edges after the
 write, and the held bits then stay unchanged until the next command.
+
+Pipe status (release 1.2)
+-------------------------
+
+``u_config.status`` is registered on the ungated ``core_clk`` from the
+applied enables and the regions' activity terms, and each of its eight bits
+passes its own two-flop synchronizer in the ring node. The only logic
+between the status register and a first stage is the inverter that the
+register's inverting output needs. The bits are independent levels. A read
+can show one bit from one ``core_clk`` edge and another bit from the next,
+and the specification claims no coherence between them. A bit that changes
+while its first stage samples it may resolve either way, and the next ring
+edge then takes the settled value, so a change shows in a read at most one
+ring cycle later than it would without the crossing. The bound of a read's
+age in the specification includes that cycle.
+
+The path from the status register to a first stage is held to one
+``core_clk`` period by the maximum delay of the core-to-ring crossings. In
+shift mode, hold into the ring scan flops' D pins from core registers is cut
+as for the other crossings, and the status flops' scan inputs stay timed.
 
 Reset synchronizers
 -------------------

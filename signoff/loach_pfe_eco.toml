@@ -77,6 +77,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis, and scan_en is 0 in functional mode"
 
+# The ECO keeps the release 1.1 finished layout: its start is that database as make rebuilds it,
+# which the ECO stage's guard compares with the released netlist. The fill and decap cells that
+# give their sites to the new cells are not counted as cells here.
+[frozen]
+start = "build/flow/results/asap7/loach_pfe/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ECO targets: no start cell moved, and at most 1% of the block's 91,892 nets routed again
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 919
+
+# the hand-off views of the ECO layout, committed in eco/views
+[[rebuilt]]
+committed = "eco/views/loach_pfe.lef"
+built = "build/eco/views/loach_pfe.lef"
+
+[[rebuilt]]
+committed = "eco/views/loach_pfe_*.lib"
+built = "build/eco/views/loach_pfe_*.lib"
+
+[[rebuilt]]
+committed = "eco/views/loach_pfe_*.sdc"
+built = "build/eco/views/loach_pfe_*.sdc"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
