@@ -7,8 +7,8 @@ descriptor, bridged metadata and a destination pipe, a native ingress port,
 and one merged output that never stalls. Slots from the fold ports travel
 through per-source queues, a 4x4 allocator and a crossbar to a merge buffer
 at their destination, where a deficit round-robin arbiter merges them with
-the native slots of that pipe. Configuration and counters are reached over a
-daisy-chained register ring on its own clock.
+the native slots of that pipe. Configuration, counters and pipe status are
+reached over a daisy-chained register ring on its own clock.
 
 This document gives what is seen at the ports and registers. It is the
 reference for the testbench and the reference model. The floorplan, clock
@@ -220,12 +220,17 @@ Address    Name          Access  Reset   Fields
 =========  ============  ======  ======  ==================================================
 8'h00      ENABLE        RW      0x000F  3:0 pipe enables, bit P for pipe P
 8'h01      SNAPSHOT      RW      0       0 busy (read), any write requests a snapshot
+8'h02      STATUS        RO      0x00FF  3:0 source P may run, 7:4 destination P may run
 8'h08+D    QUANTUM_D     RW      0x0101  7:0 folded quantum, 15:8 native quantum, D = 0..3
 8'h40+4P   FOLD_IN_P     RO      0       fold transfers completed at ``foldP``
 8'h41+4P   NATIVE_IN_P   RO      0       native transfers completed at ``nativeP``
 8'h42+4P   FOLD_OUT_P    RO      0       folded slots delivered at ``mergedP``
 8'h43+4P   NATIVE_OUT_P  RO      0       native slots delivered at ``mergedP``
 =========  ============  ======  ======  ==================================================
+
+STATUS is added in release 1.2. Up to release 1.1, 8'h02 was an unmapped
+address, so a read of it passed unchanged. STATUS takes its reset value at a
+core reset and has no ring reset value (see Pipe status).
 
 Writes
 ^^^^^^
@@ -249,6 +254,87 @@ still queued at its source, and folds from other pipes to destination P are
 delivered at ``mergedP``. A cleared bit stops the ports at the latest five
 ``core_clk`` cycles after the ``ring_clk`` edge that captures the write, and a
 set bit lets them accept again within the same time.
+
+From release 1.2, software can see when a pipe that it has disabled has
+stopped. After clearing ENABLE bit P it reads STATUS until bits P and 4+P are
+both 0, and both regional clocks of pipe P have then stopped. The source bit
+then stays 0 until the pipe is enabled again. The destination bit rises again
+whenever another pipe folds to pipe P, because the destination's clock runs
+while such a fold passes, so a destination that must stay stopped needs the
+other pipes to stop folding to it.
+
+Pipe status
+^^^^^^^^^^^
+
+STATUS is added in release 1.2. Bit P describes source P and bit 4+P
+destination P. A bit is 0 when ENABLE bit P is 0 in the core and the region
+holds no slot, which is when the region's clock has stopped. A region holds a
+slot at a ``core_clk`` edge when the slot is in the region just after that
+edge.
+
+=============  =============================================================
+Region         Slots it holds
+=============  =============================================================
+source P       every fold accepted at ``foldP``, from the edge that accepts
+               it to the edge before the one that writes it into its
+               destination's merge buffer, which comes at least five edges
+               after the acceptance and at least one edge before the delivery
+destination P  every native slot accepted at ``nativeP``, from the edge that
+               accepts it, and every fold to pipe P, from the edge that grants
+               it a credit, which comes at least four edges before its
+               delivery, in both cases to the edge that delivers it at
+               ``mergedP``
+=============  =============================================================
+
+The status register is on the ungated ``core_clk``. At every edge E it takes,
+for each bit, ENABLE bit P as applied in the core ORed with the activity of
+the region, so the value that it takes at E is 0 exactly when ENABLE bit P was
+0 in the core just after edge E-1 and the region held no slot at edges E-2
+and E-1. While the core is in reset it counts as enabled, so every bit is 1.
+
+Each bit then passes its own two-flop synchronizer in ``ring_clk``, and the
+ring node's output register takes it for the read. A read captured at
+``ring_clk`` edge R therefore describes the core at three ``core_clk`` edges,
+its window, which lie later than two ``ring_clk`` cycles plus four
+``core_clk`` cycles before R and no later than two ``ring_clk`` cycles plus
+one ``core_clk`` cycle before R.
+
+* A bit reads 0 only if, at one of the last two edges of the window, ENABLE
+  bit P was 0 in the core and the region held no slot.
+* A bit reads 0 if ENABLE bit P was 0 in the core and the region held no slot
+  at every edge of the window.
+
+A 0 is therefore at most two ``ring_clk`` cycles plus three ``core_clk``
+cycles old (18.7 ns). Once ENABLE bit P is 0 in the core and the region holds
+no slot from edge X on, every read captured at least two ``ring_clk`` cycles
+plus three ``core_clk`` cycles after X returns 0 in that bit, for as long as
+this lasts.
+
+A 0 promises nothing beyond its edge. The bits are sampled independently, so
+the bits of one read may come from neighbouring ``core_clk`` edges, and no
+two bits are promised to be coherent. A destination bit that reads 0 can
+return to 1 at any time, because other pipes may still fold to pipe P. A
+source bit that reads 0 stays 0 until ENABLE bit P is set or the core is
+reset, because a disabled source accepts nothing. A 1 only says that the pipe
+was enabled or its region held a slot at some edge of the window.
+
+A read of STATUS is served, with ``ring_out_ack`` at 1 and the data
+``{24'd0, STATUS}``. A write to STATUS passes unchanged, with its data and
+acknowledge as for an unmapped address. It changes no register and starts no
+configuration load.
+
+A core reset sets STATUS to 0xFF. After the reset the core runs with ENABLE
+at 4'hF until its configuration is loaded again, within twelve ``ring_clk``
+cycles, so STATUS reads 0xFF until then, and the bits of a pipe that the ring
+keeps disabled fall afterwards by the rules above.
+
+STATUS has no ring reset value. Its synchronizers keep running through a ring
+reset, so a read after a ring reset alone, the first one served included,
+returns the core's state by the rules above. Note that a ring reset returns
+ENABLE to 4'hF, and the core loads that value during the ring reset or after
+it (see A reset of one domain alone). A disabled, empty pipe therefore reads 0
+in the first reads after a ring reset only while its window still lies before
+that load, and reads 1 once the load has enabled it again.
 
 Counters and snapshot
 ^^^^^^^^^^^^^^^^^^^^^
@@ -283,7 +369,8 @@ Reset             Minimum length               Clears
 ================  ===========================  ====================================
 ``core_rst_n``    4 ``core_clk`` cycles        every slot in the block, the tags,
                   (no ``ring_clk`` edge is     queues, credits, arbiters, counters,
-                  needed)                      and the core's configuration copy
+                  needed)                      and the core's configuration copy,
+                                               and sets STATUS to 0xFF
 ``ring_rst_n``    4 ``ring_clk`` cycles, with  the ring registers (ENABLE,
                   ``core_clk`` running         QUANTUM_D, the snapshot copy, busy)
                                                and the ring output register
@@ -319,8 +406,8 @@ copy holds the counts from just before the reset or counts from after it,
 never a mix, depending on how far the handshake had gone.
 
 A ring reset alone leaves every slot, tag, queue and counter of the core as
-it is. The ring registers return to their reset values, and the core's
-configuration copy is loaded with those values within one ``ring_clk`` cycle
+it is, and STATUS keeps following the core (release 1.2). The ring
+registers return to their reset values, and the core's configuration copy is loaded with those values within one ``ring_clk`` cycle
 and five ``core_clk`` cycles after the ring reset ends, so the behaviour of
 the core again matches what the ring reads back. Busy is 0 after a ring reset, the snapshot copy reads 0,
 and a snapshot in progress is abandoned.
@@ -351,6 +438,13 @@ Ring access during a snapshot                  counter reads return the previous
 Configuration load during traffic              takes effect at one core edge, no slot lost or duplicated
 ENABLE cleared with a valid offered            no transfer completes once the load has taken effect
 ENABLE cleared with slots queued               every queued slot is delivered and every tag returns
+STATUS read while a pipe drains                each bit by the rules of Pipe status, with no
+                                               coherence between bits (release 1.2)
+STATUS read up to two ring cycles after an     describes the core before the write has taken
+ENABLE write                                   effect (release 1.2)
+Fold to a disabled, stopped destination        its STATUS bit returns to 1 while the fold passes
+                                               (release 1.2)
+Write to STATUS                                passes unchanged and loads nothing (release 1.2)
 Fold to the source's own pipe                  delivered at the source pipe's merged output
 Reset during a transfer between clocks         as in the reset section, the transfer completes or is
                                                repeated so that the core ends with the ring's values
@@ -371,4 +465,11 @@ Idle-block native latency                1 edge after acceptance
 Sustained folded slots, permutation      4 per cycle
 Configuration load, after the ring edge  5 ``core_clk`` cycles
 Snapshot busy, after the command         12 ``ring_clk`` cycles
+STATUS window, last edge before capture  2 ``ring_clk`` + 1
+                                         ``core_clk`` cycles
+STATUS window                            3 ``core_clk`` edges
+STATUS age of a 0                        2 ``ring_clk`` + 3
+                                         ``core_clk`` cycles
+Fold in its source after acceptance      at least 5 edges
+Fold's grant before its delivery         at least 4 edges
 =======================================  ========================

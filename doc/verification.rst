@@ -72,6 +72,11 @@ with both sides backlogged, every folded run at an output has the folded
 quantum and every native run the native quantum, with 0 used as 1. A quantum
 loaded during the window may change each side's run length once.
 
+From release 1.2 the model serves STATUS (8'h02) as the ring node must: a
+read is served with bits 31:8 at 0, and a write passes unchanged. Bits 7:0
+are judged by the status checks below, from a history of the last 64 core
+edges that the bench fills from the ports.
+
 Checks made in every cycle
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -92,6 +97,8 @@ Disabled pipe                                     fold and native ready 0 once t
                                                   the specification has passed
 Counters in an idle block                         the snapshot copy equals the model, at the end
                                                   of every run
+STATUS read (release 1.2)                         each bit by the rules of Pipe status in the
+                                                  specification, as below
 ================================================  ==============================================
 
 The configuration in the core is taken to equal the ring registers from the
@@ -115,8 +122,8 @@ Runs
      - Idle latency of every source and destination pair (6 edges) and of every native port (1 edge), folds to the source's own pipe, and the arbiter's state after reset (folded first when both sides arrive together).
      - arbiter reset state
    * - ``ring``
-     - Reset values, accesses for other nodes (every node one bit away), unmapped registers, writes to counters, accesses with the acknowledge already set, read-back with undefined bits, busy, counter reads right after the SNAPSHOT acknowledge (old copy while busy reads 1, new copy once it reads 0), a second command while busy ignored.
-     - snapshot read during busy
+     - Reset values, accesses for other nodes (every node one bit away), unmapped registers, writes to counters, accesses with the acknowledge already set, read-back with undefined bits, busy, counter reads right after the SNAPSHOT acknowledge (old copy while busy reads 1, new copy once it reads 0), a second command while busy ignored. Release 1.2: STATUS reads 0x000000FF in the idle block after reset and is served with the acknowledge already set. Six writes to STATUS, with either acknowledge and with data that would disable every pipe or change the quanta had they reached ENABLE or QUANTUM_D, pass unchanged, and the enables and quanta then behave as read back.
+     - snapshot read during busy, E-2
    * - ``random``
      - Random rates, destinations, withdrawals and enables, with configuration loads and snapshots under traffic. A copy must lie between the counts four core cycles before the command and the counts when busy reads 0.
      - configuration load under traffic
@@ -127,20 +134,20 @@ Runs
      - Run lengths for twelve quantum pairs, zero on one side and on both, and a quantum loaded while turns run.
      - quantum 0 used as 1
    * - ``enable_idle``
-     - An idle pipe's enable cleared, valid held on its fold and native ports: no transfer. Set again: the held slots go within the load time, none lost. Cleared under traffic: no transfer once loaded. Folds into the disabled pipe's output are delivered.
-     - DR-1
+     - An idle pipe's enable cleared, valid held on its fold and native ports: no transfer. Set again: the held slots go within the load time, none lost. Cleared under traffic: no transfer once loaded. Folds into the disabled pipe's output are delivered. Release 1.2: STATUS read in every ring cycle from before each clear until the pipe's two bits are 0, idle and under traffic, and through ten single folds into the disabled pipe, 19 core cycles apart.
+     - DR-1, E-1
    * - ``credit_return``
      - Isolated folds with gaps of 1 to 6 cycles for every pair, back-to-back one-to-one streams, then four permutations that must deliver a folded slot every cycle at every output, which a single lost credit would prevent.
      - DR-3
    * - ``enable_drain``
-     - Twenty folds queued behind a fold quantum of 1 against 16, enable cleared: all delivered, no transfer while disabled. All 128 tags of the source then free (exactly 130 taken).
-     - DR-4
+     - Twenty folds queued behind a fold quantum of 1 against 16, enable cleared: all delivered, no transfer while disabled. All 128 tags of the source then free (exactly 130 taken). Release 1.2: STATUS read in every ring cycle through the drain. Source 2 stays 1 while folds wait, both bits of pipe 2 fall at their bound, and destination 0 stays 1 under its natives.
+     - DR-4, E-1
    * - ``core_reset``
-     - Core reset alone in mid-traffic at random phases, six times at the minimum length and longer, after an odd and an even number of writes. The first fold and native transfer at the fourth edge that samples the pin high. Behaviour (enables, quanta) equal to the read-back, and counters restarted. Then pipe 2 disabled, the core held in reset for 1 us, with either parity of writes.
-     - DR-2, DR-5, pipe 2 disabled through a 1 us core reset
+     - Core reset alone in mid-traffic at random phases, six times at the minimum length and longer, after an odd and an even number of writes. The first fold and native transfer at the fourth edge that samples the pin high. Behaviour (enables, quanta) equal to the read-back, and counters restarted. Then pipe 2 disabled, the core held in reset for 1 us, with either parity of writes. Release 1.2: STATUS read in every ring cycle from before each reset until four ring cycles after the reload that follows it. It reads 1 through the reset and while the core runs with ENABLE at 4'hF, and the bits of the disabled pipes fall at their bound after the reload, pipe 2's once the slots that it took before the reload have left.
+     - DR-2, DR-5, pipe 2 disabled through a 1 us core reset, E-1
    * - ``ring_reset``
-     - Ring reset alone under traffic at random phases, eight times, with a quantum of 2 programmed and an odd or even number of writes. Accesses during the reset are dropped and the one at the third edge is served. Nothing in the core is lost, the arbiters run 1 and 1 as read back, the copy and busy read 0, and the counters are unchanged.
-     - DR-2, ring reset with a quantum of 2
+     - Ring reset alone under traffic at random phases, eight times, with a quantum of 2 programmed and an odd or even number of writes. Accesses during the reset are dropped and the one at the third edge is served. Nothing in the core is lost, the arbiters run 1 and 1 as read back, the copy and busy read 0, and the counters are unchanged. Release 1.2: the accesses through the reset are STATUS reads, and the one captured at the third edge is a STATUS read too. Over the eight resets that first served read must have found an active region at 1 and a disabled, empty one at 0.
+     - DR-2, ring reset with a quantum of 2, E-2
    * - ``reset_sweep``
      - Both resets at their minimum length from a random start, either ending first. Core reset pin swept over every core cycle around a configuration write's crossing, ring reset over every ring cycle of it. Core reset swept over every core cycle of a snapshot handshake, ring reset over every ring cycle of it.
      - DR-2, DR-5, reset in each cycle of a crossing
@@ -168,6 +175,111 @@ phase ends when a held destination sends its first folded slot. Because tags
 are allocated lowest first, the place of the draining queue in the filling
 order chooses which tags circulate, and the four places together cover all
 128 tags of the source. A tag that this state loses shows in the recount that follows.
+
+Pipe status checks (release 1.2)
+--------------------------------
+
+The release 1.2 bench is the release 1.1 bench with ``eco/status_bench.patch``
+applied, which ``make eco-source`` does in ``build/eco/src``. It judges every
+STATUS read by the two rules of Pipe status in the specification. At each
+falling ``core_clk`` edge it records, for each of the eight regions, whether
+the ports prove the region active at the rising edge just passed (enabled, or
+holding a slot) or quiet (disabled and empty). A region for which the ports
+prove neither is not judged at that edge.
+
+==============  ==============================================  ==========================================
+Region          Active when                                     Quiet when
+==============  ==============================================  ==========================================
+source P        the core is in reset, ``foldP_ready`` or        out of reset, ``foldP_ready`` 0 and every
+                ``nativeP_ready`` is 1, a fold was accepted at  fold accepted at ``foldP`` delivered
+                ``foldP`` at most four edges earlier, or more
+                than five folds from P to one destination are
+                undelivered
+destination P   the core is in reset, ``foldP_ready`` or        out of reset, ``nativeP_ready`` 0, every
+                ``nativeP_ready`` is 1, a native slot of pipe   native slot of pipe P and every fold to
+                P is undelivered, or a slot is delivered at     pipe P delivered, and none delivered at
+                ``mergedP`` at this edge, or a fold at most     this edge
+                four edges later
+==============  ==============================================  ==========================================
+
+A ready at 1 proves the pipe enabled, and a ready at 0 with its buffer empty
+proves it disabled, so the bench needs no model of when a load takes effect.
+Five folds at most hold credits of one destination, so a sixth undelivered
+fold from one source to it is still in the source. A delivered fold marks the
+four edges before its delivery afterwards, because its grant lies at least
+that far back.
+
+For a read captured at ``ring_clk`` edge R, the last edge of the window is the
+last ``core_clk`` edge at or before R less two ring cycles and one core cycle,
+and the window holds it and the two edges before it. A 0 fails when the last
+two edges of the window were both active, and a 1 fails when all three were
+quiet. Every region's bound is therefore checked exactly in both directions,
+with no margin for the load time or for the crossing.
+
+The status runs read STATUS in every ring cycle through each window in which
+a bit should fall or rise, so that some read lands within one ring cycle of
+each bound. A check that judges nothing would pass, so each of these windows
+ends by requiring, for the regions that it names, at least one read judged
+where the bit had to be 1 and one judged within a ring cycle of its bound
+where it had to be 0. Because nine core cycles are one ring cycle and 1 ps,
+single folds 19 core cycles apart reach a destination one core cycle later in
+the ring cycle each time, so ten of them sample its rise and fall at every
+phase. Each run that reads STATUS prints how many reads it judged for each
+bit.
+
+Results on the patched RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From the root after ``make eco-source``::
+
+    signoff run signoff/loach_pfe_eco.toml -j 4 --only lock,design,bench,coverage,mutants
+
+=========================  =================================================
+Check                      Result
+=========================  =================================================
+Runs                       12 of 12 pass, 0.5 s of simulation together
+Lines                      321 of 321 (100%)
+Branches                   136 of 136 (100%)
+Mutants, all modules       28 of 30 (26 by the design's bench alone)
+Mutants, control logic     20 of 20
+=========================  =================================================
+
+The two survivors are mutants 7 and 9 of release 1.1, a clock gate's test
+enable and ``fold2_valid`` in source 2's gate enable, which the gate check
+catches. No mutant of the draw lies in the status logic, so each STATUS
+check was also run once on a copy of the patched RTL with one fault.
+
+=========================================  ==============================  ==========================================
+Fault in the patched RTL                   Runs that fail                  First failing check
+=========================================  ==============================  ==========================================
+status register reset value 8'h00          ``core_reset``                  a 0 read while the core was in reset
+ENABLE left out of every bit               ``ring``, ``enable_idle``,      a 0 read while the readies were 1
+                                           ``enable_drain``,
+                                           ``core_reset``
+source activity left out                   ``enable_drain``                source 2 read 0 while more than five of
+                                                                           its folds waited
+``outstanding`` left out                   ``enable_idle``,                a destination read 0 inside the four
+                                           ``core_reset``                  edges before a fold's delivery
+write to 8'h02 served                      ``ring``                        the write came back with the acknowledge
+                                                                           set and data 0x000000FF
+a third synchronizer stage                 ``enable_idle``,                a 1 read past the bound, and a 0 read
+                                           ``enable_drain``,               after the pipe was enabled again
+                                           ``core_reset``
+first read after a ring reset forced       ``ring_reset``                  a 1 read from a disabled, empty source
+to 0xFF
+status register one core cycle later       none                            (allowed, see below)
+=========================================  ==============================  ==========================================
+
+The forced first read first passed, because the loop that reads through the
+ring reset stops after the last dropped access, so the first served access
+was the ENABLE read that follows. A STATUS read now takes that place, and the
+fault fails the run.
+
+The gate check takes its bench from ``tb/`` of the root, which is the release
+1.1 bench. On the patched RTL (``tests/gate_check.sh build/checks/gate_eco
+build/eco/src/rtl``) it fails the ``ring`` run, whose read of 8'h02 is now
+served, and passes the other eleven. Run from a copy of the root whose
+``tb/`` is ``build/eco/src/tb``, all twelve runs pass.
 
 Running the bench
 -----------------
@@ -347,6 +459,14 @@ all.
 * Carry faults in the upper bits of the 32-bit counters, which need millions
   of events of one counter to show.
 * Scan shift and ``scan_out``, which other checks cover.
+* A configuration load started by a write to STATUS (release 1.2). It would
+  copy ring registers that the core already holds, so nothing at the ports
+  changes. The bench checks the acknowledge and data of such writes and the
+  behaviour of the enables and quanta after them.
+* A status register one core cycle later than planned (release 1.2). The
+  window of a read allows one core cycle for the synchronizer to resolve,
+  and in a simulation without metastability the late register stays inside
+  it.
 
 Checks beyond the ports
 -----------------------
