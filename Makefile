@@ -13,7 +13,7 @@ include tests/faults.mk
 include eco/eco.mk
 
 # checks of every landing
-ci: check-function gate-check counter-proof check-early check-floorplan
+ci: check-function eco-function gate-check eco-gate-check counter-proof check-early check-floorplan
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function

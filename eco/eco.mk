@@ -7,14 +7,22 @@ eco_patches := eco/status_rtl.patch $(wildcard eco/status_bench.patch)
 
 .PHONY: eco-source eco-function
 
+# The patched copy is renewed only where its content changes, and rtl.ok is touched only when the
+# patched RTL changes, so a bench change or a fresh checkout does not start the ECO again.
 eco-source: $(eco_src)/patched.ok
 
 $(eco_src)/patched.ok: $(eco_patches) $(wildcard rtl/*.sv tb/*.sv tb/*.svh models/*)
-	rm -rf $(eco_src)
-	mkdir -p $(eco_src)
-	cp -r rtl tb models $(eco_src)/
-	for patch in $(eco_patches); do patch -d $(eco_src) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; done
+	rm -rf $(eco_work)/src.new
+	mkdir -p $(eco_work)/src.new $(eco_src)
+	cp -r rtl tb models $(eco_work)/src.new/
+	for patch in $(eco_patches); do patch -d $(eco_work)/src.new -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; done
+	if ! diff -r -q $(eco_work)/src.new/rtl $(eco_src)/rtl > /dev/null 2>&1; then touch $(eco_work)/src.new/rtl.ok; fi
+	rsync -r --checksum --delete --exclude '*.ok' $(eco_work)/src.new/ $(eco_src)/
+	if [ -e $(eco_work)/src.new/rtl.ok ] || [ ! -e $(eco_src)/rtl.ok ]; then touch $(eco_src)/rtl.ok; fi
+	rm -rf $(eco_work)/src.new
 	touch $@
+
+$(eco_src)/rtl.ok: $(eco_src)/patched.ok
 
 eco-function: eco-source
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
@@ -28,7 +36,7 @@ ECO_SYNTH   := $(eco_results)/1_2_yosys.v
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)
 
-$(ECO_SYNTH): $(eco_src)/patched.ok flow/config.mk flow/loach_pfe_flow.sdc constraints/loach_pfe_func.sdc
+$(ECO_SYNTH): $(eco_src)/rtl.ok flow/config.mk flow/loach_pfe_flow.sdc constraints/loach_pfe_func.sdc
 	$(MAKE) --no-print-directory FLOW_WORK=$(eco_flow) flow_rtl="$$(ls $(eco_src)/rtl/*.sv | tr '\n' ' ')" synth
 	test -s $@
 
@@ -130,3 +138,8 @@ eco-signoff: eco-source eco-views
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k -j4 eco-own-checks || status=1; \
 	exit $$status
+
+# regional clock gates stop in every idle cycle of every run of the patched bench
+.PHONY: eco-gate-check
+eco-gate-check: eco-source
+	tests/gate_check.sh $(eco_checks)/gate_check $(eco_src)/rtl $(eco_src)/tb

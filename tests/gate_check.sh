@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
-# usage: tests/gate_check.sh OUT_DIR [RTL_DIR]
+# usage: tests/gate_check.sh OUT_DIR [RTL_DIR [BENCH_DIR]]
 set -uo pipefail
 
 out=${1:-}
 if [[ -z $out ]]; then
-  echo "usage: $0 OUT_DIR [RTL_DIR]" >&2
+  echo "usage: $0 OUT_DIR [RTL_DIR [BENCH_DIR]]" >&2
   exit 2
 fi
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${2:-$root/rtl}
+bench=${3:-$root/tb}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 fail() {
@@ -43,9 +44,9 @@ python3 "$root/scripts/asap7_cell_shims.py" --kit "$kit" --out "$out/cells.v" "$
 # take seconds either way.
 timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module loach_pfe_gate_tb --Mdir "$out/obj" -o bench -j 4 \
-  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -I"$root/tb" \
+  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -I"$bench" \
   "$out/cells.v" "$kit"/asap7sc7p5t_SEQ_RVT_*.v "$root/models/fakeregfile_128x64.sv" "$rtl"/*.sv \
-  "$root/tb/pfe_model.sv" "$root/tb/loach_pfe_tb.sv" "$root/tb/loach_pfe_gate_tb.sv" > "$out/build.log" 2>&1 \
+  "$bench/pfe_model.sv" "$bench/loach_pfe_tb.sv" "$bench/loach_pfe_gate_tb.sv" > "$out/build.log" 2>&1 \
   || fail "verilator, see $out/build.log"
 
 status=0
