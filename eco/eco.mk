@@ -70,10 +70,10 @@ $(ECO_EDIT_ODB): $(FINAL_GDS) $(ECO_SYNTH) eco/status_edit.tcl eco/release_1.1_n
 		ECO_CHAINS_IN=$(flow_results)/scan_chains.txt ECO_CHAINS_OUT=$(eco_results)/scan_chains.txt
 	test -s $@
 
-$(ECO_ROUTE_ODB_STATUS): $(ECO_EDIT_ODB) eco/status_route.tcl
+$(ECO_ROUTE_ODB_STATUS): $(ECO_EDIT_ODB) eco/status_route.tcl eco/route_clear_pins.txt
 	rm -f $@
 	$(eco_orfs) run RUN_SCRIPT=$(abspath eco/status_route.tcl) RUN_LOG_NAME_STEM=7_2_status_route \
-		ECO_WORK=$(abspath $(eco_work)/edit) ECO_INPUT=$< ECO_OUTPUT=$@
+		ECO_WORK=$(abspath $(eco_work)/edit) ECO_ROUTE_ATTEMPTS=3 ECO_ROUTE_CLEAR=$(abspath eco/route_clear_pins.txt) ECO_INPUT=$< ECO_OUTPUT=$@
 	test -s $@
 
 $(ECO_ROUTED_ODB): $(ECO_ROUTE_ODB_STATUS)
