@@ -142,3 +142,45 @@ were read against the plan in the same way.
      - The SRAM clock pins are 25 fF each. Hung on a leaf net of the tree, the macros were clocked after their flops, and hold repair stalled at -117 ps on the write data pins.
      - Each macro gets a clock buffer of its own, fed three tree levels above the leaf nets, which clocks it about 15 ps before its flops.
      - hold at FF on the SRAM inputs after routing (DR-8), and the clock measurement script
+
+Release 1.2 plan
+----------------
+
+The plan of release 1.2, the STATUS register taken into the signed layout
+by a functional ECO, was read against the requirements and the signed
+project in the same way, for faults in normal operation, at limits and mode
+changes, and against the ECO's own budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E-1
+     - high
+     - Software clears ENABLE bit 0 and reads STATUS one ``ring_clk`` cycle later. The read shows the core from before the write, and the core applies the clear about 13 ``core_clk`` cycles later, so a fold accepted in between leaves the source busy while a busy-only STATUS already read 0. After a core reset the enable copy is 4'hF for up to twelve ring cycles and pipe 0 accepts again, while a busy-only status would read 0.
+     - Each bit is the core's applied ``enable[P]`` ORed with the region's activity term, registered on the ungated clock with reset to ones. A 0 means the clear had taken effect and the region was empty at that edge.
+     - ``test=enable_idle``, ``test=enable_drain``, ``test=core_reset``: every STATUS read judged against the specification's age bound, in both directions, with a run failing unless it judged a read that had to be 1 and one within a ring cycle of the bound that had to be 0
+   * - E-2
+     - medium
+     - A write to 8'h02 is served with ack 1 and flips the configuration toggle, forcing a load. A read just after a ring reset alone returns live bits while a reset value of 0 was given, but the synchronizers have no reset.
+     - Only reads of 8'h02 are served. The specification says STATUS follows the core through a ring reset, and gives its value after a core reset.
+     - ``test=ring``: six writes to STATUS pass unchanged and load nothing; ``test=ring_reset``: the first access served after each ring reset is a STATUS read, which returns the core's state
+   * - E-3
+     - high
+     - Copying the resynthesized fan-in cones of ``out_data`` takes in every bit's 16:1 counter multiplexer, because a served STATUS read zeroes bits 31:8. Several hundred cells change and the 512 copy-flop nets gain loads, well over the 1% routing target.
+     - The logic change is a netlist edit at the register inputs, proved by ``equiv`` against the resynthesized netlist.
+     - ECO record (runs/eco_status.rst): 118 cells added (24 flops), none removed or resized, 82 start nets changed; ``equiv`` and ``rtl`` pass
+   * - E-4
+     - high
+     - Routing only the changed nets blew up in both earlier attempts on this block (2,994,102 violations then a crash at 40 GB; 1,137,023 at 30% of the die). The fall-back full guided route moves every wire, so ``nets_rerouted`` counts most nets, and one run's rerouted clock leaf gave 126 hold misses at FF.
+     - Both attempts routed over wires that ``extract_parasitics`` had rewritten without the router's patch shapes. The edit session extracts nothing, the route session writes its database before any extraction, and hold and setup are checked after the route.
+     - ECO record: the cause, violations by iteration of the route over the kept wires, nets rerouted, and slack at SS, TT and FF after the route
+   * - E-5
+     - medium
+     - Release 1.1 was assembled from runs at three commits and never rebuilt from an empty folder. If the rebuild differs by one cell, the ECO lands on an unsigned layout, and ``[frozen]`` still passes because it compares with that rebuilt start.
+     - The ECO stage stops unless its start netlist equals the released netlist (checksum in the release 1.1 notes).
+     - ``make eco-guard-bad``: the guard stops on a start with one cell resized; the start guard passing in every ECO run

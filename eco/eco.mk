@@ -143,3 +143,8 @@ eco-signoff: eco-source eco-views
 .PHONY: eco-gate-check
 eco-gate-check: eco-source
 	tests/gate_check.sh $(eco_checks)/gate_check $(eco_src)/rtl $(eco_src)/tb
+
+# layout picture of the ECO layout with the new cells marked
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL_GDS)
+	$(PYTHON_EXE) eco/status_picture.py $(eco_results)/6_final.def $(eco_work)/edit/edit_summary.txt runs/eco_status_layout.png 600

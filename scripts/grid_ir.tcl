@@ -308,8 +308,10 @@ if {[catch {
     if {$cell_mw <= 0 || $macro_count == 0} {
         error "no cell or macro power at the default activity"
     }
-    set scale [expr {$cell_budget_mw / $cell_mw}]
-    say [format "power %.2f mW of cells at the default activity, scaled by %.2f to %.1f mW" $cell_mw $scale $cell_budget_mw]
+    # A routed database, with its clock tree and repair buffers, can read more than the budget at
+    # the default activity. Its power then stands unscaled, which overstates the workload's.
+    set scale [expr {max(1.0, $cell_budget_mw / $cell_mw)}]
+    say [format "power %.2f mW of cells at the default activity, scaled by %.2f to %.1f mW" $cell_mw $scale [expr {$cell_mw * $scale}]]
     say [format "%d macros at %.2f mW each (%.2f from Liberty at the workload and the specification's allowance)" \
         $macro_count [expr {$macro_workload_mw + [lindex [dict values $macro_mw] 0]}] $macro_workload_mw]
     # The solver adds a set power to the instance's own Liberty power, whatever its total line

@@ -79,10 +79,13 @@ reason = "scan chains are stitched by the flow after synthesis, and scan_en is 0
 
 # The ECO keeps the release 1.1 finished layout: its start is that database as make rebuilds it,
 # which the ECO stage's guard compares with the released netlist. The fill and decap cells that
-# give their sites to the new cells are not counted as cells here.
+# give their sites to the new cells are not counted as cells here. The clock tree keeps its cells
+# and places, and its sinks but for the new flops on two existing leaf nets.
 [frozen]
 start = "build/flow/results/asap7/loach_pfe/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_config.status*", "u_ring_node.u_sync_status*"]
+reason = "the 24 new flops of the status register and its synchronizers join existing clock leaf nets"
 
 # ECO targets: no start cell moved, and at most 1% of the block's 91,892 nets routed again
 [[goal]]

@@ -1,0 +1,154 @@
+Release 1.2: the STATUS register by functional ECO
+==================================================
+
+Release 1.2 adds the read-only STATUS register at 8'h02 to the signed
+release 1.1 layout without a new run of the flow. The RTL change is
+``eco/status_rtl.patch``, which ``make eco-source`` applies to a copy of
+``rtl/`` in ``build/eco/src``, and ``make eco-synth`` synthesizes that copy
+with the frozen flow's own synthesis. Its netlist is the reference of the
+sign-off command's ``equiv`` check for the ECO configuration,
+``signoff/loach_pfe_eco.toml``. The layout change is a netlist edit on the
+release 1.1 finished database (``eco/status_edit.tcl``), followed by a
+detailed route of the changed nets over every other wire as it was
+(``eco/status_route.tcl``) and the flow's own finishing in ``build/eco/flow``.
+
+Start guard
+-----------
+
+The edit session first writes the start database's netlist as ``make
+views`` writes the hand-off netlist and stops unless its SHA-256 is the one
+of the release 1.1 notes (``eco/release_1.1_netlist.sha256``). ``make
+eco-guard-bad`` gives the guard a copy of the start with one ``BUFx2`` grown
+to ``BUFx4f`` and checks that it stops:
+
+.. code-block:: text
+
+   resized place15746 to BUFx4f_ASAP7_75t_L
+   eco guard: FAIL start netlist 3c0f42827db9e5a0588d7bd2d70d587e11d1c79e32d400044220bb5e507020f1,
+   release 1.1 netlist 722100d2b210bbed5fd163ec268382df893e480a688ed53b2102992dccd2d4b5
+
+On the working build's finished database it passes with
+``722100d2...d4b5``.
+
+Netlist edit
+------------
+
+The edit works at the register inputs. Every start flop has only an
+inverting output, so each term is taken from the flops' QN nets with the
+inversion folded into the gate, and an inverter gives the true level where a
+register input needs it.
+
+==========================================  =====  ==============================================
+Part                                        Cells  Cells and purpose
+==========================================  =====  ==============================================
+status register                             8      ``SDFHx1``, on the ungated ``core_clk`` leaf
+                                                   nearest its place
+next state of the source bits               4      ``NAND3x1`` of the reset copy, the applied enable
+                                                   and the source's busy flop
+next state of the destination bits          16     per destination ``NOR2x1`` and ``AND2x2`` (credit
+                                                   count equal to the depth, 5), ``AND2x2`` with busy,
+                                                   ``NAND3x1`` with the reset copy and the enable
+buffers at far drivers                      9      ``BUFx2`` at each busy flop, ``BUFx4f`` at
+                                                   ``center_rst``, so no existing net gains a long branch
+level to the ring node                      8      ``INVx2``
+synchronizers                               24     16 ``SDFHx1`` on the ``ring_clk`` leaf nearest
+                                                   their place, 8 ``INVx1`` between the stages
+read decode of 8'h02                        8      ``OR5x1``, ``OR5x1``, ``OR4x1``, ``NOR3x1``,
+                                                   ``AND4x1``, ``AND2x2``, ``NAND2x1`` and a
+                                                   ``BUFx4f`` for the 32 loads of its inverse
+``out_data`` bits 31:8                      24     ``AND2x2`` on each existing D net
+``out_data`` bits 7:0                       16     ``INVx1`` and ``AO22x1`` selecting the
+                                                   synchronizer output
+``out_ack``                                 1      ``OR2x2``
+total                                       118
+==========================================  =====  ==============================================
+
+The plan counted about 40 gates. The edit has 94 cells besides the 24
+flops, because the inverting flop outputs take 16 inverters, the far drivers
+take 9 buffers and the decode takes 8 cells from the buffered port nets.
+None of the resynthesized fan-in cones was copied, so the counter
+multiplexers and the 512 copy flops are untouched. 82 start nets changed:
+the D nets of the 32 ``out_data`` flops and of ``out_ack`` (33), the QN nets
+of the flops that the new logic reads (25), the 18 buffered ring port nets
+of the decode, two clock leaf nets, two scan enable nets and the two scan
+links where the new flops were stitched in. The edit session's summary
+counts 98, because it also counts the 16 new nets that carry the RTL's names
+(``status[k]`` and the first stages' outputs).
+
+The eight core flops go on chain 14, after ``u_config.snap_hold[48]``, and
+the sixteen ring flops on chain 15, after ``u_ring_node.copy[478]``, each
+first stage followed by its own second stage. ``scan_chains.txt`` is
+renewed.
+
+New cells are put at the centre of their loads, the fill and decap cells
+within 4 um of those places are taken out, the legalizer places the new
+cells with every start cell locked, and every fill cell that no new cell
+overlaps is put back with its name and place. 163 fill and decap cells gave
+their sites to new cells, and 159 new fill cells fill what is left. No wire
+is extracted in the edit session, and the nets that changed lose their wires
+and get new guides from an incremental global route.
+
+On the edited netlist the sign-off command's ``equiv`` (against the patched
+RTL's synthesized netlist), ``rtl``, ``structure`` and ``crossings`` checks
+passed, and ``frozen`` found every kept item unchanged with 118 cells added,
+none removed, resized or moved.
+
+Why the earlier routes of changed nets blew up
+----------------------------------------------
+
+Both earlier attempts to route only the changed nets over the kept wires
+(eco2 and the kept-wire trial after eco4, runs/eco_stage.rst) blew up in the
+router: 2,994,102 violations and a crash at 40 GB, and 1,137,023 violations
+at 30% of the die. Both ran on wires that ``extract_parasitics`` had
+rewritten. eco2 extracted in the same session before its edits, and the
+kept-wire trial routed the database of an edit session that had extracted
+and then written it. The wire codes of such a database, counted with
+``scripts/wire_codes.py`` on the edit session output of run eco6
+(``5_5_eco_shift.odb``), show it:
+
+=====================  ===================  =====================
+Wire code              Release layout       Edit session output
+=====================  ===================  =====================
+patch rectangles       151,003              0
+rule entries           990                  120
+=====================  ===================  =====================
+
+Every kept wire lacked the router's via enclosure and minimum-area patches,
+and most of the clock trunk's wires had lost their non-default rule, so the
+router found violations on almost every net it looked at and tried to
+reroute all of them. The release 1.2 ECO extracts nothing before its route,
+and its route works on the release layout's own wires.
+
+Route of the changed nets
+-------------------------
+
+``eco/status_route.tcl`` reads the edited database, in which the 82 changed
+start nets and the 118 new nets have no wires and new guides and every other
+net keeps its wires, and runs the detailed router once over it (12 threads,
+peak 35.2 GB):
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          750
+1          199
+2          194
+3          12
+4          0
+=========  ==========
+
+The route took 23 minutes. Its first attempt stopped in the third iteration
+with ``DRT-1231`` on ``u_dest3.merge_entry[4][228]/SI``, a pin of a net that
+the edit did not touch, as the router does on routed blocks. That pin is
+listed in ``eco/route_clear_pins.txt``: its net loses its wires before the
+route and is routed again with the changed nets, after which the route
+converged as above. A further stop of this kind adds its pin's net the same
+way and starts the route again, up to three attempts.
+
+After the first iteration, 101 of the 199 violations were metal spacing and
+79 shorts. The nets named in them are the changed ones (the two scan enable
+nets alone in 33) and 28 clock nets of the trunk and the regional trees
+against the supply rails on M2, where the router reads the trunk's
+double-spacing rule against wires that the release route had left. The
+router mended those by rerouting pieces of the trunk nets, so the clock
+figures are measured again below.
