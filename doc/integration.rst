@@ -7,6 +7,13 @@ its west edge and pipes 2 and 3 facing its east edge. Its ports and their
 behaviour are given in the Loach-PFE interface specification, and its
 floorplan and clock plan in the implementation plan and the trunk plan.
 
+Release 1.2 is release 1.1's layout with one functional ECO: a read-only
+STATUS register at 8'h02 that tells software when a pipe it has disabled
+has drained and its regional clocks have stopped (interface specification,
+section Registers). Its pins, outline, LEF and every placed cell of
+release 1.1 are unchanged. These notes describe release 1.2, and give
+release 1.1's figures where they differ.
+
 Pins
 ----
 
@@ -27,20 +34,23 @@ block's registers counts from it.
 Clock latencies
 ---------------
 
-Measured on the signed layout (run rel4, the ECO stage's layout) by the
-project's clock measurement, from the clock pins to the register clock pins:
+Measured on the release 1.2 layout (run st2, the STATUS register's ECO on
+the release 1.1 layout) by the project's clock measurement, from the clock
+pins to the register clock pins:
 
 ==================================  ==========  ==========
 Figure                              SS          FF
 ==================================  ==========  ==========
-``core_clk`` insertion delay        322.0 ps    235.6 ps
-``core_clk`` skew                   51.2 ps     49.9 ps
+``core_clk`` insertion delay        322.1 ps    235.7 ps
+``core_clk`` skew                   51.9 ps     50.2 ps
 ==================================  ==========  ==========
 
 The latency at each regional gate, against its plan, is in the trunk plan.
-The Liberty models carry the clock latency of each clock pin (316.3 ps at
-SS, 263.2 ps at TT and 236.5 ps at FF for ``core_clk``), and the top
-balances its own registers against those figures.
+The Liberty models carry the clock latency of each clock pin (316.4 ps at
+SS, 263.3 ps at TT and 236.6 ps at FF for ``core_clk``), and the top
+balances its own registers against those figures. Release 1.1's layout
+(run rel4) measured 322.0 and 235.6 ps of insertion, 51.2 and 49.9 ps of
+skew, and 316.3, 263.2 and 236.5 ps in its models.
 
 Power
 -----
@@ -127,14 +137,18 @@ Scan protocol
 Every flop of the block except the four reset synchronizer flops is a scan
 flop on one of sixteen chains. Each chain runs from ``scan_in[k]`` to
 ``scan_out[k]`` and holds flops of one clock domain only, so no chain needs a
-lockup latch.
+lockup latch. Release 1.2 adds the eight STATUS flops to chain 14 and the
+sixteen flops of their synchronizers to chain 15, each first stage followed
+by its own second stage; ``scan_chains.txt`` of the ECO layout lists the
+order.
 
-==========  =============  =================
+==========  =============  ====================================
 Chains      Clock pin      Flops per chain
-==========  =============  =================
-0 to 14     ``core_clk``   1,100 or 1,101
-15          ``ring_clk``   640
-==========  =============  =================
+==========  =============  ====================================
+0 to 13     ``core_clk``   1,100 or 1,101
+14          ``core_clk``   1,109 (1,101 in release 1.1)
+15          ``ring_clk``   656 (640 in release 1.1)
+==========  =============  ====================================
 
 In shift mode the tester drives one shift clock, ``scan_clk``, on both
 ``core_clk`` and ``ring_clk`` at a period of 10 ns, holds ``scan_en`` at 1
@@ -154,12 +168,15 @@ checks no timing from it to a clock edge.
 Views
 -----
 
-``make views`` writes the hand-off views from the final layout into
-``build/views``. The GDS is the flow's final stream with the date of the
-library and of every structure set to 1 January 1970, so that the same
-layout always gives the same checksum. The LEF, Liberty and SDC views are
-also committed in ``views/``, and every sign-off run compares them with
-freshly built ones.
+``make eco-views`` writes the hand-off views of release 1.2 from the ECO
+layout into ``build/eco/views``, and ``make views`` those of release 1.1
+from its finished layout into ``build/views``. The GDS is the flow's final
+stream with the date of the library and of every structure set to
+1 January 1970, so that the same layout always gives the same checksum.
+The LEF, Liberty and SDC views are also committed, release 1.2's in
+``eco/views/`` and release 1.1's in ``views/``, and every sign-off run of
+each release compares them with freshly built ones. The LEF of both
+releases is the same.
 
 =================================  ================================================
 View                               Contents

@@ -100,6 +100,29 @@ arrivals over every flop and macro clock pin is 54.3 ps at SS and 52.7 ps
 at FF. The plan's latencies are set at SS, so the FF column is given for
 the top's balancing only.
 
+The release 1.2 layout (run st2) hangs the eight STATUS flops on a leaf of
+the ungated branch and the sixteen flops of their synchronizers on a leaf
+of the ``ring_clk`` tree, and its route mended pieces of several trunk nets
+against the supply rails. Its arrivals, read the same way:
+
+================  ========  ===========  ========  ===========
+Gate              Plan, SS  Nominal, SS  Off plan  Nominal, FF
+================  ========  ===========  ========  ===========
+u_gate_source0    134.0     133.6        -0.3      96.6
+u_gate_source1    134.0     133.2        -0.7      96.2
+u_gate_source2    134.0     133.4        -0.6      96.2
+u_gate_source3    134.0     133.1        -0.8      96.2
+u_gate_dest0      157.0     160.3        +3.3      116.2
+u_gate_dest1      157.0     157.6        +0.6      113.8
+u_gate_dest2      157.0     159.0        +2.0      114.8
+u_gate_dest3      157.0     157.7        +0.7      114.0
+ungated           158.0     153.4        -4.6      106.0
+================  ========  ===========  ========  ===========
+
+The insertion delay is 322.1 ps at SS and 235.7 ps at FF, and the skew of
+the nominal arrivals 51.9 ps at SS and 50.2 ps at FF. Every gate stays
+within 3.3 ps of its plan and the ungated branch within 4.6 ps.
+
 SRAM clocks
 -----------
 
