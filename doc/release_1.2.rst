@@ -7,7 +7,10 @@ it has disabled has drained and its regional clocks have stopped. The
 change was made on the finished release 1.1 database by a netlist edit and
 a route of the changed nets, not by a new run of the flow, so the closed
 timing, the clock tree and the routing of release 1.1 stay as they were.
-SIGNOFF_RESULT
+It is signed off: the sign-off command on the ECO layout (run sig7) gave
+SIGNOFF PASS in func and shift at SS, TT and FF, and every own check
+passed. It has not been built from an empty build folder (see Known
+limits).
 
 What changed since release 1.1
 ------------------------------
@@ -35,7 +38,34 @@ What changed since release 1.1
 Views and their checksums
 -------------------------
 
-VIEWS_TABLE
+SHA-256 of the views built from the ECO layout by ``make eco-views`` (run
+sig7's layout):
+
+=============================  ================================================================
+View                           SHA-256
+=============================  ================================================================
+``loach_pfe.gds``              381694800754c9932d6fc3d10bcdb80b1b2d9f473db0dbbbd0478dcf678c1033
+``loach_pfe.v``                f879e059b2b8074163d227514030999a22838586c77c685ae523018e9688653f
+``loach_pfe_{SS,TT,FF}.spef``  c680d11ee718a3f5aca10d0414855b83e666a8fb0e1718ba1be7817949d4efa1
+``loach_pfe.lef``              1f6a0446b450cb6c61b9aca9f5418f31f41baeff03f6a52ca5aa172e18879d28
+``loach_pfe_SS.lib``           74d1b126ebc520e653841e4065fd05e89ef4bd0e9dfe3c60ee8a06c4b18f6ed2
+``loach_pfe_TT.lib``           1fe24972f28b2aba07bc8d73d756a204b17689131f95e3b611fefd068632b162
+``loach_pfe_FF.lib``           0f870cd5c7bcc9982ce849496ae8c8bb177e00e9a9822e64aa1ff06b2ad0980f
+``loach_pfe_func_SS.sdc``      76d844558d0613a039265f210f0690e8bc83549b9f94352fabe4e78121f35f2a
+``loach_pfe_func_TT.sdc``      33e1746159c1b1e0ba079a228dcd50996441f8803240026d2e5c3ba039dd7fca
+``loach_pfe_func_FF.sdc``      de69972871171fa807777487df3230c25371e2a59b0e33c645fe622cb157e3b7
+``loach_pfe_shift_SS.sdc``     a62ca2b2aff88a6d0a75071245df1eebc4a71ac1f80723571694cb0bcf7ee8f5
+``loach_pfe_shift_TT.sdc``     f1e5871b60adeec2a7f8a7d3f4d20bd3aecef3b037457ce64f1c13c258e81343
+``loach_pfe_shift_FF.sdc``     4f72aab60e5d4e4cffcb467b4d5f2fcde3090583a944e9d909fd85918f89353d
+=============================  ================================================================
+
+The GDS is written with the date of the library and of every structure
+set to 1 January 1970, so a rebuild of the same layout gives the same
+checksum. Release 1.1's notes give the checksum of its GDS as the flow
+wrote it, with the time of writing in it; the same release 1.1 layout
+written with fixed dates by ``make views`` has SHA-256
+b0f819559db9d391ea0b83c3d88736ea7c3240fea5394db2fa4b21466961a6e1. The LEF
+is release 1.1's.
 
 The three SPEF files are equal, because one set of extraction rules serves
 every corner. The views are described in the integration notes; the LEF,
@@ -44,7 +74,36 @@ Liberty and SDC views are committed in ``eco/views/``.
 Figures
 -------
 
-FIGURES_TABLE
+From run sig7, at 889 ps, timed by the sign-off command on the extracted
+ECO layout in func and shift at SS, TT and FF; the clock figures from the
+project's clock measurement and the Liberty figures from the project's
+Liberty check on the same layout:
+
+=======================================  ================  ==========================
+Figure                                   Limit             Release 1.2 layout
+=======================================  ================  ==========================
+folded and merged slots per 1,000        3,960 at least    4,000 and 4,000
+cycles (workload)
+setup, every mode and corner             0 ps              +6.4 ps (func, SS)
+hold, every mode and corner              0 ps              +3.8 ps (shift, FF)
+slew, every corner                       320 ps            318.1 ps worst (SS)
+insertion delay at SS (FF)               350 ps            322.1 ps (235.7 ps)
+skew at SS (FF)                          80 ps             51.9 ps (50.2 ps)
+regional gates against the plan          20 ps             within 3.3 ps
+``core_clk`` flops behind a gate         85% at least      92.89%
+SLVT share of logic cells                25% at most       4.19%
+die area                                 33,547.0 to       33,547.7 um2
+                                         33,548.5 um2
+workload power                                             189.4 mW
+static IR drop                           3% per rail       VDD 1.72%, VSS 1.66%
+DRC markers in judged rules              0                 0
+LVS, routing                             clean             clean
+mutants caught                           85%               28 of 30
+scan shift, reset simulation, grid IR    pass              pass
+Liberty models against the block         4 ps              3.67 ps (SS hold)
+start cells moved (ECO)                  none              none
+nets routed again (ECO)                  919 (1%)          328
+=======================================  ================  ==========================
 
 The macros have a typical view only, so the figures of paths through them,
 the power and the IR drop are estimates.
@@ -52,9 +111,47 @@ the power and the IR drop are estimates.
 How it was built
 ----------------
 
-BUILT_TEXT
+The release 1.1 finished database is the one that earlier sessions built
+in the working checkout (runs/signoff_eco_run.rst); its netlist passed the
+ECO stage's start guard with the checksum of the release 1.1 notes. In the
+same checkout, ``make eco-synth``, ``make eco-edit``, ``make eco-route``
+(run st2), ``make eco-finish`` and ``make eco-views`` built the ECO layout
+and its views at the commits before 2ac0ba1, whose ECO scripts the tagged
+commit keeps. The sign-off command with ``--record`` ran at commit 2ac0ba1
+and ``make eco-own-checks`` at commit 2c0f715, which changed only
+documents (run sig7, runs/eco_status.rst). A build of the tagged commit
+from an empty build folder has not been run, and no release run
+(``--release``) of release 1.2 has been made.
 
 Known limits
 ------------
 
-LIMITS_TEXT
+* ``make signoff`` from an empty build folder has not been run for
+  release 1.2. A build of release 1.1 from an empty folder started for it
+  (run rel6) was killed for memory in its detailed route while the ECO's
+  sign-off ran.
+* The ECO's route mended pieces of the clock trunk that the router read
+  as too close to the supply rails, so 328 nets were routed again where 83
+  were changed, and hold at FF on the worst path lost 0.4 ps (shift) and
+  1.3 ps (func).
+* The input from source 2's busy buffer to the new status logic has
+  318.1 ps of slew at SS, 1.9 ps under the 320 ps limit.
+* The block's worst internal hold slack is +3.8 ps (shift, FF, native
+  data inputs to destination skid registers), under the 4 to 6 ps by
+  which flat timing at a top can read it worse; the integration notes say
+  what the top should do.
+* The input port buffers are ``HB3xp67`` and ``HB4xp67`` delay cells;
+  every port budget is met with them.
+* Two mutant survivors (a regional clock gate's test enable stuck at 1,
+  and ``fold2_valid`` stuck at 1 in source 2's gate enable) change no port
+  and are invisible to the sign-off command's mutant run; the project's
+  gate check catches both on RTL, release 1.1's and the patched.
+* A STATUS bit is only as old as the specification's bound allows; the
+  bench cannot tell a status register one ``core_clk`` cycle later than
+  planned from the design, because that cycle lies inside the bound
+  (verification plan).
+* The hand-off views hold no shift-mode Liberty model, the macros'
+  typical-only views make every figure through them an estimate, and the
+  power of shift mode was not measured.
+* The DRC deck ran on 72 of the die's 357 windows, as the sign-off command
+  draws them.

@@ -152,3 +152,110 @@ against the supply rails on M2, where the router reads the trunk's
 double-spacing rule against wires that the release route had left. The
 router mended those by rerouting pieces of the trunk nets, so the clock
 figures are measured again below.
+
+Timing after the route
+----------------------
+
+Slack by mode and corner, from the sign-off command on the extracted layout
+of release 1.1 (run rel4) and of the ECO layout (run sig7, below):
+
+=====  ======  ==============  ==============  ==============  ==============
+Mode   Corner  Setup, rel4     Setup, sig7     Hold, rel4      Hold, sig7
+=====  ======  ==============  ==============  ==============  ==============
+func   SS      +6.1 ps         +6.4 ps         +20.9 ps        +21.6 ps
+func   TT      +117.7 ps       +116.9 ps       +13.9 ps        +13.9 ps
+func   FF      +177.2 ps       +176.6 ps       +5.7 ps         +4.4 ps
+shift  SS      +5,580.4 ps     +5,580.1 ps     +20.3 ps        +20.3 ps
+shift  TT      +5,692.0 ps     +5,691.6 ps     +13.5 ps        +13.6 ps
+shift  FF      +5,753.2 ps     +5,752.3 ps     +4.2 ps         +3.8 ps
+=====  ======  ==============  ==============  ==============  ==============
+
+The worst paths are release 1.1's: setup from ``fold1_meta[170]`` to
+``u_source1.skid_head[170]``, hold from ``native0_data[66]`` to
+``u_dest0.skid_tail[66]``. Hold at FF on that path lost 1.3 ps in func and
+0.4 ps in shift, because the route mended pieces of the trunk and moved
+destination 0's gate from +2.4 to +3.3 ps against its plan. No repair round
+was needed.
+
+The new paths, timed in the flow's session on the finishing stage's
+extraction (func, SS for setup and FF for hold): the status flops' scan
+inputs hold by at least +18.3 ps and their D inputs by more, and their D
+inputs have at least +477.7 ps of setup. The crossing from the status
+register into the first synchronizer stages takes at most 120 ps of the
+889 ps that the core-to-ring maximum delay allows. The ring node's output
+register inputs have over 3.8 ns of setup. The new cell nearest a limit is
+``eco_status_source2_next``: its input from source 2's busy buffer, about
+150 um away, has 318.1 ps of slew at SS against the 320 ps limit.
+
+Sign-off (run sig7)
+-------------------
+
+``signoff run signoff/loach_pfe_eco.toml --record`` in the working checkout
+at commit 2ac0ba1, with the release 1.1 results of the earlier sessions and
+the ECO's results in the build folder, gave SIGNOFF PASS: 30 checks passed,
+with antenna (the kit has no antenna rules), faults (the ECO configuration
+declares none) and levels (a flat design) not applicable, and record
+renewed. Its main figures:
+
+=====================================  =============================
+Figure                                 sig7
+=====================================  =============================
+cells added, removed, resized, moved   118, 0, 0, 0
+nets routed again (goal: 919, 1%)      328 of 92,026
+router violations                      0
+DRC markers in judged rules            0 (72 of 357 windows)
+LVS                                    pass
+worst slew                             318.1 ps (SS), limit 320 ps
+power at the workload                  189.35 mW (release 1.1: 189.33)
+static IR drop                         VDD 1.72%, VSS 1.66%
+mutants caught                         28 of 30 (the two gate survivors
+                                       of release 1.1)
+line and branch coverage               100% of the patched RTL
+=====================================  =============================
+
+The 328 nets routed again are the 82 changed start nets, the one net
+cleared for pin access, and the nets whose wires the router moved when it
+mended the violations of its first iterations (pieces of the clock trunk
+among them). ``frozen`` found ports, pins, pin order, outline, placement
+and the clock tree unchanged, the clock tree but for the 24 new flops on
+two existing leaf nets.
+
+Own checks on the ECO layout
+----------------------------
+
+``make eco-own-checks`` on the same results, at commit 2c0f715:
+
+=====================================  =============================================
+Check                                  Result
+=====================================  =============================================
+scan shift                             pass, 16 chains (chain 14 at 1,109 flops,
+                                       chain 15 at 656)
+four-state reset                       pass on the patched RTL, its synthesized
+                                       netlist and the ECO netlist
+clock measurement                      pass: insertion 322.1 ps (SS), 235.7 ps
+                                       (FF); skew 51.9 and 50.2 ps; gates within
+                                       3.3 ps of the plan; 92.89% of ``core_clk``
+                                       flops gated; SLVT 4.19%
+grid IR                                pass: VDD 1.76%, VSS 1.93% at 260.3 mW
+                                       (the default activity unscaled)
+Liberty check of the renewed views     pass: within 3.67 ps (SS hold) at every
+                                       corner
+gate check (``make eco-gate-check``,    pass, 12 runs
+in CI, patched RTL and bench)
+=====================================  =============================================
+
+The grid analysis scales the cells' power at the default activity to the
+workload's budget. On a routed database the default activity already reads
+144.8 mW, over the 80 mW budget, so the analysis now takes that power as it
+is, which overstates the workload's and so the drop.
+
+Not done
+--------
+
+``make signoff`` on a clean checkout with an empty build folder has not been
+run for release 1.2. A clean-checkout build of release 1.1 was started in
+this stop (run rel6) and reached global routing; it was stopped for the
+ECO's route, then killed by the kernel for memory in its own detailed route
+while the ECO's sign-off ran beside it. The ECO's start is therefore the
+release 1.1 database of the earlier sessions, whose netlist passed the start
+guard with the released checksum.

@@ -38,6 +38,10 @@ swap2   swap on eco6        +6.5        not read  +5.3        -         -       
 sig6    sign-off, part      +6.1        0         +4.2        -         0         c    83,392
 rel4    sign-off of swap2   +6.1        0         +4.2        -         0         c    83,392
 rel5    release run, swap2  +6.1        0         +4.2        -         0         c    83,392
+rel6    clean build of 1.1  killed      -         -           -         -         c    not compared
+st1     STATUS ECO, rel4    stopped     -         -           not read  199       c    83,428
+st2     STATUS ECO, rel4    +6.4        0         +3.8        not read  0         c    83,428
+sig7    sign-off of st2     +6.4        0         +3.8        -         0         c    83,428
 ======  ==================  ==========  ========  ==========  ========  ========  ===  ========================
 
 Die a is 167.292 by 200.340 um, die b 167.454 by 200.340 um (core
@@ -75,3 +79,17 @@ same layout with ``--record`` on a clean clone, which gave SIGNOFF PASS
 gave SIGNOFF PASS (release_run.rst). The WNS and hold columns of eco6 and swap2 are the
 flow's own extracted reading at SS and FF; those of sig6 and rel4 are the
 sign-off command's, over every mode and corner.
+
+st1 and st2 are the ECO of release 1.2 (the STATUS register) on release
+1.1's finished layout, recorded in eco_status.rst: st1's route of the
+changed nets over the kept wires stopped in its third iteration at a pin
+without an access point (its DRC column is the router's count then), and
+st2, with that pin's net routed again, reached 0 violations; its WNS and
+hold columns are the sign-off command's (sig7). Their cell column is the
+synthesized count of the patched RTL, whose netlist is the ECO's reference
+in equivalence; the ECO layout holds release 1.1's netlist with 118 cells
+added. sig7 is the sign-off of st2 with ``--record``, which gave SIGNOFF
+PASS. rel6 was a build of release 1.1 from an empty build folder on a clean
+clone of commit 66c141f; it was stopped in global routing to leave memory
+for st2's route and killed for memory in its own detailed route while sig7
+ran, so it gives no figure.
