@@ -8,8 +8,9 @@ change was made on the finished release 1.1 database by a netlist edit and
 a route of the changed nets, not by a new run of the flow, so the closed
 timing, the clock tree and the routing of release 1.1 stay as they were.
 It is signed off: the sign-off command on the ECO layout (run sig7) gave
-SIGNOFF PASS in func and shift at SS, TT and FF, and every own check
-passed. It has not been built from an empty build folder (see Known
+SIGNOFF PASS in func and shift at SS, TT and FF, every own check passed,
+and the release run (``--release``, run rel7, runs/release_run.rst) gave
+SIGNOFF PASS with 31 checks passed. It has not been built from an empty build folder (see Known
 limits).
 
 What changed since release 1.1
@@ -119,9 +120,9 @@ same checkout, ``make eco-synth``, ``make eco-edit``, ``make eco-route``
 and its views at the commits before 2ac0ba1, whose ECO scripts the tagged
 commit keeps. The sign-off command with ``--record`` ran at commit 2ac0ba1
 and ``make eco-own-checks`` at commit 2c0f715, which changed only
-documents (run sig7, runs/eco_status.rst). A build of the tagged commit
-from an empty build folder has not been run, and no release run
-(``--release``) of release 1.2 has been made.
+documents (run sig7, runs/eco_status.rst), and the release run at commit
+40fab07 (run rel7). A build of the tagged commit from an empty build
+folder has not been run.
 
 Known limits
 ------------

@@ -43,7 +43,8 @@ $(ECO_SYNTH): $(eco_src)/rtl.ok flow/config.mk flow/loach_pfe_flow.sdc constrain
 # the ECO on the release 1.1 finished layout: the start guard and netlist edit, the route of the
 # changed nets, then the flow's own finishing in the ECO's work folder
 ECO_START       ?= $(FINAL_ODB)
-ECO_THREADS     ?= 8
+# the route of run st2 ran on 12 threads, and the router repeats exactly only at its thread count
+ECO_THREADS     ?= 12
 ECO_EDIT_ODB    := $(eco_results)/7_1_status_edit.odb
 ECO_ROUTE_ODB_STATUS := $(eco_results)/7_2_status_route.odb
 ECO_ROUTED_ODB  := $(eco_results)/5_route.odb

@@ -1,5 +1,5 @@
-Release runs (rel3, rel5)
-=========================
+Release runs (rel3, rel5, rel7)
+===============================
 
 What was run
 ------------
@@ -105,3 +105,27 @@ rel4's in runs/signoff.csv). lock, frozen, antenna and levels were not
 applicable for the reasons above; ``signoff lock`` in the working checkout
 passes. The project's own checks were not run again for the release run;
 their results on this layout are rel4's, on the same results.
+
+Release 1.2 (rel7)
+------------------
+
+``signoff run signoff/loach_pfe_eco.toml -j 8 --release --out
+build/signoff/eco_release`` ran in the working checkout at commit 40fab07,
+on the results that run sig7 signed (the release 1.1 finished database of
+the earlier sessions and the ECO of this stop, runs/eco_status.rst), with
+the locked limits beside the checkout. It ended with::
+
+   SIGNOFF PASS loach_pfe_eco: 31 passed; not applicable: antenna, levels, faults
+   figures: bench_fold_slots_per_kcycle=4000 bench_merged_slots_per_kcycle=4000 bench_cycles=3822 synth_cells=83428 die_area_um2=33548 core_area_um2=32758 cell_area_um2=13680 wire_length_um=6.3613e+05 power_mw=189.35 period_ns=0.889 setup_slack_ns=0.006364 hold_slack_ns=0.003774 timed_endpoints=73468 exceptions=11 excepted_endpoints=1780 max_delays_ns=0.889
+
+Every check passed: lock, rebuilt (the ECO's views in eco/views equal the
+rebuilt ones), size, placement, structure, design, grid, coverage, bench,
+equiv, frozen, electrical, parasitics, corners, slack, crossings, lvs,
+macros, power, gatesim, drc, ir, mutants, rtl, routing, exceptions, clocks,
+constrained, sdc, goals (with the ECO's goals of no start cell moved and
+at most 919 nets routed again) and record (within 2% of sig7's figures in
+runs/signoff.csv). Antenna (the kit has no antenna rules), levels (a flat
+design) and faults (the ECO configuration declares none) had nothing to
+judge. The run was not made on a clean clone with an empty home folder,
+and the results it judged were not built from an empty build folder.
+

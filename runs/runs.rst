@@ -42,6 +42,7 @@ rel6    clean build of 1.1  killed      -         -           -         -       
 st1     STATUS ECO, rel4    stopped     -         -           not read  199       c    83,428
 st2     STATUS ECO, rel4    +6.4        0         +3.8        not read  0         c    83,428
 sig7    sign-off of st2     +6.4        0         +3.8        -         0         c    83,428
+rel7    release run, st2    +6.4        0         +3.8        -         0         c    83,428
 ======  ==================  ==========  ========  ==========  ========  ========  ===  ========================
 
 Die a is 167.292 by 200.340 um, die b 167.454 by 200.340 um (core
@@ -89,7 +90,8 @@ hold columns are the sign-off command's (sig7). Their cell column is the
 synthesized count of the patched RTL, whose netlist is the ECO's reference
 in equivalence; the ECO layout holds release 1.1's netlist with 118 cells
 added. sig7 is the sign-off of st2 with ``--record``, which gave SIGNOFF
-PASS. rel6 was a build of release 1.1 from an empty build folder on a clean
+PASS, and rel7 the release run of the same results (``--release``,
+release_run.rst), which gave SIGNOFF PASS too. rel6 was a build of release 1.1 from an empty build folder on a clean
 clone of commit 66c141f; it was stopped in global routing to leave memory
 for st2's route and killed for memory in its own detailed route while sig7
 ran, so it gives no figure.
