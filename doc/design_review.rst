@@ -183,4 +183,4 @@ changes, and against the ECO's own budgets.
      - medium
      - Release 1.1 was assembled from runs at three commits and never rebuilt from an empty folder. If the rebuild differs by one cell, the ECO lands on an unsigned layout, and ``[frozen]`` still passes because it compares with that rebuilt start.
      - The ECO stage stops unless its start netlist equals the released netlist (checksum in the release 1.1 notes).
-     - ``make eco-guard-bad``: the guard stops on a start with one cell resized; the start guard passing in every ECO run. The clean-checkout build of release 1.1 (run rel6) did not complete, so that part stays open
+     - ``make eco-guard-bad``: the guard stops on a start with one cell resized; the start guard passing in every ECO run, among them the build from an empty folder on a clean clone (run rel8), whose rebuilt release 1.1 netlist has the released checksum

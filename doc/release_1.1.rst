@@ -116,7 +116,10 @@ runs/signoff_eco_run.rst), and the release run on a clean clone of commit
 fa92d3b holding the same results (run rel5, runs/release_run.rst), each
 with its committed files dated before the results so that nothing was
 rebuilt. A build of the tagged commit from an empty build folder has not
-been run.
+been run. Commit e8491f2 of release 1.2 keeps release 1.1's RTL and flow,
+and a build of it from an empty folder (run rel8, runs/eco_status.rst)
+rebuilt this layout with the checksums above (the GDS with fixed dates, as
+the release 1.2 notes give it).
 
 Known limits
 ------------

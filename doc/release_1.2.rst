@@ -7,11 +7,12 @@ it has disabled has drained and its regional clocks have stopped. The
 change was made on the finished release 1.1 database by a netlist edit and
 a route of the changed nets, not by a new run of the flow, so the closed
 timing, the clock tree and the routing of release 1.1 stay as they were.
-It is signed off: the sign-off command on the ECO layout (run sig7) gave
-SIGNOFF PASS in func and shift at SS, TT and FF, every own check passed,
-and the release run (``--release``, run rel7, runs/release_run.rst) gave
-SIGNOFF PASS with 31 checks passed. It has not been built from an empty build folder (see Known
-limits).
+It is signed off: ``make signoff`` on a clean clone with an empty build
+folder (run rel8) rebuilt release 1.1 with the released netlist, applied
+the ECO, and the sign-off command gave SIGNOFF PASS in func and shift at
+SS, TT and FF, with every own check passing. The release run
+(``--release``, run rel9, runs/release_run.rst) on the same results gave
+SIGNOFF PASS too.
 
 What changed since release 1.1
 ------------------------------
@@ -39,8 +40,9 @@ What changed since release 1.1
 Views and their checksums
 -------------------------
 
-SHA-256 of the views built from the ECO layout by ``make eco-views`` (run
-sig7's layout):
+SHA-256 of the views built from the ECO layout by ``make eco-views``. Run
+rel8 rebuilt every one of them from an empty build folder with these
+checksums, the GDS among them:
 
 =============================  ================================================================
 View                           SHA-256
@@ -75,9 +77,10 @@ Liberty and SDC views are committed in ``eco/views/``.
 Figures
 -------
 
-From run sig7, at 889 ps, timed by the sign-off command on the extracted
-ECO layout in func and shift at SS, TT and FF; the clock figures from the
-project's clock measurement and the Liberty figures from the project's
+From run rel8 (equal to those of the earlier run sig7 on the same layout),
+at 889 ps, timed by the sign-off command on the extracted ECO layout in
+func and shift at SS, TT and FF; the clock figures from the project's
+clock measurement and the Liberty figures from the project's
 Liberty check on the same layout:
 
 =======================================  ================  ==========================
@@ -112,25 +115,23 @@ the power and the IR drop are estimates.
 How it was built
 ----------------
 
-The release 1.1 finished database is the one that earlier sessions built
-in the working checkout (runs/signoff_eco_run.rst); its netlist passed the
-ECO stage's start guard with the checksum of the release 1.1 notes. In the
-same checkout, ``make eco-synth``, ``make eco-edit``, ``make eco-route``
-(run st2), ``make eco-finish`` and ``make eco-views`` built the ECO layout
-and its views at the commits before 2ac0ba1, whose ECO scripts the tagged
-commit keeps. The sign-off command with ``--record`` ran at commit 2ac0ba1
-and ``make eco-own-checks`` at commit 2c0f715, which changed only
-documents (run sig7, runs/eco_status.rst), and the release run at commit
-40fab07 (run rel7). A build of the tagged commit from an empty build
-folder has not been run.
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit
+e8491f2 with an empty build folder, an empty home folder and the locked
+limits beside the clone (run rel8, runs/eco_status.rst). It built release
+1.1 to its finished layout, whose netlist passed the ECO stage's start
+guard with the checksum of the release 1.1 notes, and ``make views`` in
+the same clone rebuilt every release 1.1 view with the checksums of its
+notes, the GDS with the fixed-date checksum given above. The ECO stage
+then built the layout and the views above, bit for bit those of the
+earlier run sig7, and the sign-off command and ``make eco-own-checks``
+passed. The release run ran on the same results (run rel9). The build took
+4 hours 8 minutes on 15 cores, with the flow at 8 threads and the ECO's
+route and finishing at 12. The tagged commit differs from commit e8491f2
+only in documents and run records.
 
 Known limits
 ------------
 
-* ``make signoff`` from an empty build folder has not been run for
-  release 1.2. A build of release 1.1 from an empty folder started for it
-  (run rel6) was killed for memory in its detailed route while the ECO's
-  sign-off ran.
 * The ECO's route mended pieces of the clock trunk that the router read
   as too close to the supply rails, so 328 nets were routed again where 83
   were changed, and hold at FF on the worst path lost 0.4 ps (shift) and

@@ -249,13 +249,41 @@ workload's budget. On a routed database the default activity already reads
 144.8 mW, over the 80 mW budget, so the analysis now takes that power as it
 is, which overstates the workload's and so the drop.
 
-Not done
---------
+Build from an empty folder (run rel8)
+-------------------------------------
 
-``make signoff`` on a clean checkout with an empty build folder has not been
-run for release 1.2. A clean-checkout build of release 1.1 was started in
-this stop (run rel6) and reached global routing; it was stopped for the
-ECO's route, then killed by the kernel for memory in its own detailed route
-while the ECO's sign-off ran beside it. The ECO's start is therefore the
-release 1.1 database of the earlier sessions, whose netlist passed the start
-guard with the released checksum.
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit
+e8491f2 with an empty build folder, an empty home folder and the locked
+limits beside the clone. It built release 1.1 to its finished layout in
+2 hours 36 minutes (detailed routes of 59 and 65 minutes at 8 threads),
+then the ECO to its finished layout in 28 minutes (its route 22 minutes at
+12 threads, peak 35.4 GB), the views, the sign-off run and the own checks,
+4 hours 8 minutes in all.
+
+The start guard passed on the rebuilt start::
+
+   eco guard: PASS start netlist equals release 1.1 (722100d2b210bbed5fd163ec268382df893e480a688ed53b2102992dccd2d4b5)
+
+The route of the changed nets repeated st2 exactly: 750, 199, 194, 12 and 0
+violations, with the same single net (``_011468_``) routed again for pin
+access. The edit and route databases, the finished database and the final
+netlist are bit for bit the ones that sig7 signed, and the SPEF differs
+only in its date line. Every view that ``make eco-views`` wrote has the
+checksum of the release 1.2 notes, the GDS among them. ``make views`` in
+the same clone wrote release 1.1's views with every checksum of the release
+1.1 notes, its GDS with the fixed-date checksum of the release 1.2 notes.
+
+The sign-off command ended with::
+
+   SIGNOFF PASS loach_pfe_eco: 30 passed; not applicable: antenna, levels, faults, record
+   figures: bench_fold_slots_per_kcycle=4000 bench_merged_slots_per_kcycle=4000 bench_cycles=3822 synth_cells=83428 die_area_um2=33548 core_area_um2=32758 cell_area_um2=13680 wire_length_um=6.3613e+05 power_mw=189.35 period_ns=0.889 setup_slack_ns=0.006364 hold_slack_ns=0.003774 timed_endpoints=73468 exceptions=11 excepted_endpoints=1780 max_delays_ns=0.889
+
+lock passed (the locked limits were beside the clone), ``frozen`` found no
+change but the 24 listed clock tree changes, and the goals read 0 cells
+moved and 328 nets routed again. ``--record`` wrote runs/signoff.csv with
+the figures that sig7 had written, so the file did not change. The own
+checks gave the figures of sig7 in the table above: scan shift through 16
+chains, four-state reset on the patched RTL and both netlists, clock
+measurement (322.1 ps and 51.9 ps at SS, gates within 3.3 ps of the plan,
+92.89% gated, 4.19% SLVT), grid IR (1.76% and 1.93%) and the Liberty check
+(within 3.67 ps) all passed.

@@ -1,5 +1,5 @@
-Release runs (rel3, rel5, rel7)
-===============================
+Release runs (rel3, rel5, rel7, rel9)
+=====================================
 
 What was run
 ------------
@@ -129,3 +129,20 @@ design) and faults (the ECO configuration declares none) had nothing to
 judge. The run was not made on a clean clone with an empty home folder,
 and the results it judged were not built from an empty build folder.
 
+Release 1.2 from an empty folder (rel9)
+---------------------------------------
+
+``signoff run signoff/loach_pfe_eco.toml -j 6 --release --out
+build/signoff/eco_release`` ran in the clean clone of commit e8491f2 that
+run rel8 had built from an empty build folder (runs/eco_status.rst), with
+an empty home folder and the locked limits beside the clone. It took 38
+minutes and ended with::
+
+   SIGNOFF PASS loach_pfe_eco: 31 passed; not applicable: antenna, levels, faults
+   figures: bench_fold_slots_per_kcycle=4000 bench_merged_slots_per_kcycle=4000 bench_cycles=3822 synth_cells=83428 die_area_um2=33548 core_area_um2=32758 cell_area_um2=13680 wire_length_um=6.3613e+05 power_mw=189.35 period_ns=0.889 setup_slack_ns=0.006364 hold_slack_ns=0.003774 timed_endpoints=73468 exceptions=11 excepted_endpoints=1780 max_delays_ns=0.889
+
+Every check passed, lock, rebuilt, frozen, goals and record (18 of 18
+figures within bounds of runs/signoff.csv) among them. Antenna, levels and
+faults had nothing to judge, for the reasons given for rel7. The own checks
+were not run again for the release run; their results on these results
+are rel8's.

@@ -43,6 +43,8 @@ st1     STATUS ECO, rel4    stopped     -         -           not read  199     
 st2     STATUS ECO, rel4    +6.4        0         +3.8        not read  0         c    83,428
 sig7    sign-off of st2     +6.4        0         +3.8        -         0         c    83,428
 rel7    release run, st2    +6.4        0         +3.8        -         0         c    83,428
+rel8    clean build of 1.2  +6.4        0         +3.8        0         0         c    83,428
+rel9    release run, rel8   +6.4        0         +3.8        -         0         c    83,428
 ======  ==================  ==========  ========  ==========  ========  ========  ===  ========================
 
 Die a is 167.292 by 200.340 um, die b 167.454 by 200.340 um (core
@@ -91,7 +93,15 @@ synthesized count of the patched RTL, whose netlist is the ECO's reference
 in equivalence; the ECO layout holds release 1.1's netlist with 118 cells
 added. sig7 is the sign-off of st2 with ``--record``, which gave SIGNOFF
 PASS, and rel7 the release run of the same results (``--release``,
-release_run.rst), which gave SIGNOFF PASS too. rel6 was a build of release 1.1 from an empty build folder on a clean
-clone of commit 66c141f; it was stopped in global routing to leave memory
-for st2's route and killed for memory in its own detailed route while sig7
-ran, so it gives no figure.
+release_run.rst), which gave SIGNOFF PASS too. rel6 was a build of release
+1.1 from an empty build folder on a clean clone of commit 66c141f; it was
+stopped in global routing to leave memory for st2's route and killed for
+memory in its own detailed route while sig7 ran, so it gives no figure.
+
+rel8 is ``make signoff`` on a clean clone of commit e8491f2 with an empty
+build folder: release 1.1 rebuilt to its finished layout (global routing
+without overflow, the released netlist), the ECO, the views, the sign-off
+command with ``--record`` (SIGNOFF PASS) and the own checks, recorded in
+eco_status.rst. Its layout and views are bit for bit st2's, so its figures
+equal sig7's. rel9 is the release run of rel8's results in the same clone
+(release_run.rst).
