@@ -214,7 +214,7 @@ reads worse in flat timing than alone.
 Known limits
 ------------
 
-The release 1.2 layout (run sig7) passes every check of the sign-off
+The release 1.2 layout (runs sig7 and rel8) passes every check of the sign-off
 command and every own check. Its worst hold slack inside the block is
 +3.8 ps at FF (``native0_data[66]`` to ``u_dest0.skid_tail[66]`` in shift,
 +4.4 ps in func; release 1.1 had +4.2 and +5.7 ps), on the paths from the
@@ -223,6 +223,7 @@ native data inputs to the destination skid registers. That is less than the
 worse than the block alone, so a flat timing of the top may show hold
 misses of up to about 2 ps on those paths, and the top should time them
 flat. The Liberty models stay within 3.7 ps of the block's own timing at
-every corner. The release 1.2 layout has not been built from an empty
-build folder. Release 1.0 holds an earlier layout whose misses its release
+every corner. A build from an empty build folder (run rel8) gives the
+same layout and views, with the checksums of the release 1.2 notes.
+Release 1.0 holds an earlier layout whose misses its release
 notes list; a top should take the views of a signed layout instead.
