@@ -155,5 +155,6 @@ Known limits
 * The hand-off views hold no shift-mode Liberty model, the macros'
   typical-only views make every figure through them an estimate, and the
   power of shift mode was not measured.
-* The DRC deck ran on 72 of the die's 357 windows, as the sign-off command
-  draws them.
+* The DRC deck of a sign-off run covers 72 of the die's 357 windows, as
+  the sign-off command draws them. With fourteen more draws on rel8's
+  layout, all passing, 313 windows were checked and 44 were not.

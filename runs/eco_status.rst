@@ -287,3 +287,13 @@ chains, four-state reset on the patched RTL and both netlists, clock
 measurement (322.1 ps and 51.9 ps at SS, gates within 3.3 ps of the plan,
 92.89% gated, 4.19% SLVT), grid IR (1.76% and 1.93%) and the Liberty check
 (within 3.67 ps) all passed.
+
+The sign-off command checks DRC on a draw of 72 of the die's 357 windows of
+10 um. On rel8's layout, in the same clone, ``signoff run
+signoff/loach_pfe_eco.toml --only drc --seed N`` ran for N from 1 to 14,
+each with its own output folder. Every draw passed, with no marker in a
+judged rule, between 75,225 and 79,516 markers in the 16 or 17 rules that
+stock blocks break too, and 0 shapes of the database missing from the GDS.
+The windows each draw took were read from the extents of its window GDS
+files. The fifteen draws with rel8's own covered 313 distinct windows, so
+44 windows of the die have had no DRC run.

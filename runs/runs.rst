@@ -104,4 +104,6 @@ without overflow, the released netlist), the ECO, the views, the sign-off
 command with ``--record`` (SIGNOFF PASS) and the own checks, recorded in
 eco_status.rst. Its layout and views are bit for bit st2's, so its figures
 equal sig7's. rel9 is the release run of rel8's results in the same clone
-(release_run.rst).
+(release_run.rst). Fourteen DRC draws on rel8's layout (``--only drc
+--seed 1`` to ``14``, eco_status.rst) passed and, with rel8's, covered 313
+of the die's 357 windows.
