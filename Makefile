@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/loach_pfe.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci check-function check-early check-floorplan signoff signoff-release-1.1 own-checks grid-ir grid-ir-one-bump scan-shift scan-shift-cut reset-xcheck clock-report clean picture picture-final
+.PHONY: all ci check-function check-early check-floorplan signoff signoff-release-1.1 signoff-release-1.2 own-checks grid-ir grid-ir-one-bump scan-shift scan-shift-cut reset-xcheck clock-report clean picture picture-final
 
 all: place
 
@@ -11,6 +11,7 @@ include flow/picture.mk
 include flow/views.mk
 include tests/faults.mk
 include eco/eco.mk
+include eco/tapeout.mk
 
 # checks of every landing
 ci: check-function eco-function gate-check eco-gate-check counter-proof check-early check-floorplan
@@ -26,9 +27,12 @@ check-floorplan: place
 
 # full sign-off, outside CI: the flow to GDS, the command, then the project's own checks. Every
 # part runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. signoff is release 1.2's (the ECO
-# layout, eco/eco.mk); release 1.1's layout stays buildable and is signed by signoff-release-1.1.
-signoff: eco-signoff
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. signoff is release 1.3's (the
+# tape-out ECO on the release 1.2 layout, eco/tapeout.mk). Releases 1.1 and 1.2 stay buildable
+# and are signed by signoff-release-1.1 and signoff-release-1.2.
+signoff: tapeout-signoff
+
+signoff-release-1.2: eco-signoff
 
 signoff-release-1.1: finish views
 	status=0; \

@@ -10,10 +10,22 @@ project=$(cd "$(dirname "$0")/.." && pwd)
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$output"
 
+# GRID_SHIFT_POWER names the scan shift power by group, which then takes the place of the workload's.
+# The shift run reads RVT views too, because the release 1.3 layout holds RVT cells, and
+# GRID_THRESHOLDS gives the functional run the same.
+label="GRID IR"
+pass='^GRID IR PASS$'
+thresholds=${GRID_THRESHOLDS:-}
+if [ -n "${GRID_SHIFT_POWER:-}" ]; then
+    label="SHIFT IR"
+    pass='^SHIFT IR PASS '
+    thresholds="LVT SLVT RVT"
+fi
+
 libraries=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$project/flow/config.mk" \
-    print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+    ${thresholds:+"ASAP7_USE_VT=$thresholds"} print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 if [ -z "$libraries" ]; then
-    echo "GRID IR FAIL: flow/config.mk gives no SLOW_LIB_FILES"
+    echo "$label FAIL: flow/config.mk gives no SLOW_LIB_FILES"
     exit 1
 fi
 
@@ -25,11 +37,11 @@ status=$?
 
 # a crash leaves no report, and that is a failure too
 if [ ! -s "$output/grid_ir.rpt" ]; then
-    echo "GRID IR FAIL: no report, see $output/grid_ir.log"
+    echo "$label FAIL: no report, see $output/grid_ir.log"
     exit 1
 fi
 cat "$output/grid_ir.rpt"
-if [ $status -ne 0 ] || ! grep -q '^GRID IR PASS$' "$output/grid_ir.rpt"; then
+if [ $status -ne 0 ] || ! grep -q "$pass" "$output/grid_ir.rpt"; then
     exit 1
 fi
 exit 0

@@ -1,6 +1,9 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
 set failures {}
 set lines {}
+set drops {}
+set shift [expr {[info exists ::env(GRID_SHIFT_POWER)] && [string trim $::env(GRID_SHIFT_POWER)] ne ""}]
+set label [expr {$shift ? "SHIFT IR" : "GRID IR"}]
 
 proc say {text} {
     lappend ::lines $text
@@ -16,9 +19,11 @@ proc setting {name} {
 
 proc finish {} {
     foreach failure $::failures {
-        say "GRID IR FAIL $failure"
+        say "$::label FAIL $failure"
     }
-    if {[llength $::failures] == 0} {
+    if {[llength $::failures] == 0 && $::shift} {
+        say "SHIFT IR PASS [join $::drops {, }]"
+    } elseif {[llength $::failures] == 0} {
         say "GRID IR PASS"
     }
     if {[info exists ::out] && [file isdirectory $::out]} {
@@ -149,6 +154,34 @@ if {[catch {
         }
     }
 
+    # measured scan shift power by group
+    if {$shift} {
+        set shift_file [setting GRID_SHIFT_POWER]
+        if {![file readable $shift_file]} {
+            error "no shift power $shift_file"
+        }
+        set measured [toml_table $shift_file shift_power]
+        foreach key {toggle_share chains sequential_mw combinational_mw clock_mw macro_mw total_mw} {
+            if {![dict exists $measured $key]} {
+                error "$shift_file gives no $key"
+            }
+        }
+        foreach group {sequential combinational clock macro} {
+            set milliwatts [dict get $measured ${group}_mw]
+            if {![string is double -strict $milliwatts] || $milliwatts <= 0} {
+                error "$shift_file gives no $group power"
+            }
+        }
+        set share [dict get $measured toggle_share]
+        if {![string is double -strict $share] || $share <= 0 || $share > 1} {
+            error "$shift_file gives a toggle share of '$share'"
+        }
+        set chain_list [dict get $measured chains]
+        if {![file readable $chain_list]} {
+            error "no chain list $chain_list"
+        }
+    }
+
     # The SS libraries place the current. The supply is the typical corner's, at which sign-off
     # reads the workload's power and the drop.
     set supply ""
@@ -269,51 +302,155 @@ if {[catch {
     foreach library $libraries {
         read_liberty $library
     }
-    source $project/constraints/loach_pfe_func.sdc
+    if {$shift} {
+        source $project/constraints/loach_pfe_shift.sdc
+    } else {
+        source $project/constraints/loach_pfe_func.sdc
+    }
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     estimate_parasitics -placement
 
     # M8 and M9 have no resistance in the platform
     source $project/flow/final_rc.tcl
 
-    # Instance power. The tool's default activity (0.1 at the inputs, propagated) only places the
-    # current, because it reads about a sixth of the workload's power and a tenth of the macros'.
-    # The totals are the sign-off workload's by group, with room for the hold buffers and repair
-    # still to come (power by group in the run record of the closing run).
-    set cell_budget_mw 80.0
-    set macro_workload_mw 5.72
-    tee -file [file join $out power.rpt] report_power
-    set cell_mw 0.0
-    set macro_count 0
-    set instance_mw [dict create]
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        set name [$inst getName]
-        set sta_inst [sta::find_instance $name]
-        if {$sta_inst eq "NULL"} {
-            continue
-        }
-        set milliwatts [expr {1e3 * [lindex [sta::instance_power $sta_inst [sta::cmd_scene]] 3]}]
-        if {[[$inst getMaster] isBlock]} {
-            if {![dict exists $macro_mw $master]} {
-                error "no power allowance for macro $master"
+    if {$shift} {
+        # Instance power in scan shift. The shift activities of the power measurement place the
+        # current, here at SS on estimated wires, and each group is scaled to its measured total.
+
+        # shift activities, as the measurement sets them
+        set handle [open $chain_list]
+        set scan_flops {}
+        while {[gets $handle line] >= 0} {
+            if {![regexp {^[0-9]+ (\S+)$} $line -> name] || [set flop [sta::find_instance $name]] eq "NULL"} {
+                error "$chain_list: '$line' names no flop of $odb"
             }
-            dict set instance_mw $name [expr {$macro_workload_mw + [dict get $macro_mw $master]}]
-            incr macro_count
-        } elseif {$milliwatts > 0} {
-            dict set instance_mw $name $milliwatts
-            set cell_mw [expr {$cell_mw + $milliwatts}]
+            lappend scan_flops $flop
         }
+        close $handle
+        set_power_activity -input -activity 0 -duty 0
+        set_power_activity -input_ports [get_ports {scan_en core_rst_n ring_rst_n}] -activity 0 -duty 1
+        set_power_activity -input_ports [get_ports scan_in*] -activity $share
+        set_power_activity -pins [get_pins -of_objects $scan_flops -filter "direction == output"] -activity $share
+        set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+        if {[llength $gates]} {
+            set_power_activity -pins [get_pins -of_objects $gates -filter "lib_pin_name == GCLK"] -activity 2
+        }
+        set macros [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *]
+        if {[llength $macros]} {
+            set_power_activity -pins [get_pins -of_objects $macros -filter "direction == output"] -activity $share
+        }
+        tee -file [file join $out power.rpt] report_power
+
+        # groups as the tool's power report counts them
+        set registers [dict create]
+        foreach register [all_registers -cells] {
+            dict set registers [get_full_name $register] 1
+        }
+        set group_mw [dict create sequential 0.0 combinational 0.0 clock 0.0 macro 0.0]
+        set group_of [dict create]
+        set instance_mw [dict create]
+        set macro_count 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            set name [$inst getName]
+            set sta_inst [sta::find_instance $name]
+            if {$sta_inst eq "NULL"} {
+                continue
+            }
+            set milliwatts [expr {1e3 * [lindex [sta::instance_power $sta_inst [sta::cmd_scene]] 3]}]
+            if {[[$inst getMaster] isBlock]} {
+                if {![dict exists $macro_mw $master]} {
+                    error "no power allowance for macro $master"
+                }
+                set group macro
+                incr macro_count
+            } elseif {$milliwatts <= 0} {
+                continue
+            } else {
+                set group clock
+                foreach pin [get_pins -of_objects $sta_inst -filter "direction == output"] {
+                    if {[llength [get_property $pin clocks]] == 0} {
+                        set group [expr {[dict exists $registers [get_full_name $sta_inst]] ? "sequential" : "combinational"}]
+                        break
+                    }
+                }
+            }
+            dict set group_of $name $group
+            dict set instance_mw $name $milliwatts
+            dict set group_mw $group [expr {[dict get $group_mw $group] + $milliwatts}]
+        }
+        if {$macro_count == 0} {
+            error "no macro"
+        }
+        say [format "shift power of %s: %.1f mW at TT, %s of the scan flops changing state each cycle" \
+            $shift_file [dict get $measured total_mw] $share]
+
+        # A group that reads more here than measured keeps its own power, as in func, which
+        # overstates the drop.
+        set group_scale [dict create]
+        foreach group {sequential combinational clock macro} {
+            set here [dict get $group_mw $group]
+            if {$here <= 0} {
+                error "no $group power at the shift activity"
+            }
+            dict set group_scale $group [expr {max(1.0, [dict get $measured ${group}_mw] / $here)}]
+            say [format "%s %.2f mW at the shift activity, scaled by %.2f to %.2f mW (measured %.2f)" $group $here \
+                [dict get $group_scale $group] [expr {$here * [dict get $group_scale $group]}] [dict get $measured ${group}_mw]]
+        }
+
+        set allowance [lindex [dict values $macro_mw] 0]
+        say [format "%d macros at %.2f mW each on average (Liberty in shift and the specification's allowance of %s)" \
+            $macro_count [expr {[dict get $group_mw macro] * [dict get $group_scale macro] / $macro_count + $allowance}] $allowance]
+        dict for {name milliwatts} $instance_mw {
+            set group [dict get $group_of $name]
+            set milliwatts [expr {$milliwatts * [dict get $group_scale $group]}]
+            if {$group eq "macro"} {
+                set milliwatts [expr {$milliwatts + [dict get $macro_mw [[[$block findInst $name] getMaster] getName]]}]
+            }
+            dict set instance_mw $name $milliwatts
+        }
+        set scale 1.0
+    } else {
+        # Instance power. The tool's default activity (0.1 at the inputs, propagated) only places the
+        # current, because it reads about a sixth of the workload's power and a tenth of the macros'.
+        # The totals are the sign-off workload's by group, with room for the hold buffers and repair
+        # still to come (power by group in the run record of the closing run).
+        set cell_budget_mw 80.0
+        set macro_workload_mw 5.72
+        tee -file [file join $out power.rpt] report_power
+        set cell_mw 0.0
+        set macro_count 0
+        set instance_mw [dict create]
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            set name [$inst getName]
+            set sta_inst [sta::find_instance $name]
+            if {$sta_inst eq "NULL"} {
+                continue
+            }
+            set milliwatts [expr {1e3 * [lindex [sta::instance_power $sta_inst [sta::cmd_scene]] 3]}]
+            if {[[$inst getMaster] isBlock]} {
+                if {![dict exists $macro_mw $master]} {
+                    error "no power allowance for macro $master"
+                }
+                dict set instance_mw $name [expr {$macro_workload_mw + [dict get $macro_mw $master]}]
+                incr macro_count
+            } elseif {$milliwatts > 0} {
+                dict set instance_mw $name $milliwatts
+                set cell_mw [expr {$cell_mw + $milliwatts}]
+            }
+        }
+        if {$cell_mw <= 0 || $macro_count == 0} {
+            error "no cell or macro power at the default activity"
+        }
+        # A routed database, with its clock tree and repair buffers, can read more than the budget at
+        # the default activity. Its power then stands unscaled, which overstates the workload's.
+        set scale [expr {max(1.0, $cell_budget_mw / $cell_mw)}]
+        say [format "power %.2f mW of cells at the default activity, scaled by %.2f to %.1f mW" $cell_mw $scale [expr {$cell_mw * $scale}]]
+        say [format "%d macros at %.2f mW each (%.2f from Liberty at the workload and the specification's allowance)" \
+            $macro_count [expr {$macro_workload_mw + [lindex [dict values $macro_mw] 0]}] $macro_workload_mw]
     }
-    if {$cell_mw <= 0 || $macro_count == 0} {
-        error "no cell or macro power at the default activity"
-    }
-    # A routed database, with its clock tree and repair buffers, can read more than the budget at
-    # the default activity. Its power then stands unscaled, which overstates the workload's.
-    set scale [expr {max(1.0, $cell_budget_mw / $cell_mw)}]
-    say [format "power %.2f mW of cells at the default activity, scaled by %.2f to %.1f mW" $cell_mw $scale [expr {$cell_mw * $scale}]]
-    say [format "%d macros at %.2f mW each (%.2f from Liberty at the workload and the specification's allowance)" \
-        $macro_count [expr {$macro_workload_mw + [lindex [dict values $macro_mw] 0]}] $macro_workload_mw]
+
     # The solver adds a set power to the instance's own Liberty power, whatever its total line
     # says, so each instance is given the difference.
     set total_mw 0.0
@@ -374,6 +511,7 @@ if {[catch {
         say [format "%s worst drop %.3g mV, %.2f%% of %s V, limit %s%%, %d feed points" \
             $name [expr {1e3 * $drop_v}] $drop_pct $supply $limit_pct [llength [dict get $power sources.$name]]]
         say [format "%s worst pin %s/%s at (%.1f, %.1f) um, %.3g mV" $name $inst $pin $x $y [expr {1e3 * $pin_drop}]]
+        lappend drops [format "%s %.2f%%" $name $drop_pct]
         if {$drop_pct > $limit_pct} {
             lappend failures [format "%s drop %.2f%% over %s%%" $name $drop_pct $limit_pct]
         }

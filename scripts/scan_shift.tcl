@@ -1,15 +1,16 @@
 #!/usr/bin/env tclsh
-# usage: tclsh scripts/scan_shift.tcl NETLIST CHAIN_LIST WORK_DIR
+# usage: tclsh scripts/scan_shift.tcl NETLIST CHAIN_LIST WORK_DIR ?toggles?
 
 proc fail {message} {
     puts "SCAN SHIFT FAIL $message"
     exit 1
 }
 
-if {[llength $argv] != 3} {
-    fail "usage: scan_shift.tcl NETLIST CHAIN_LIST WORK_DIR"
+if {[llength $argv] ni {3 4} || ([llength $argv] == 4 && [lindex $argv 3] ne "toggles")} {
+    fail "usage: scan_shift.tcl NETLIST CHAIN_LIST WORK_DIR ?toggles?"
 }
 lassign $argv netlist chain_list work
+set toggles [expr {[llength $argv] == 4}]
 set project [file dirname [file dirname [file normalize [info script]]]]
 set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
 set model_dir $flow_home/platforms/asap7/verilog/stdcell
@@ -145,8 +146,50 @@ dict for {master value} $masters {
     puts $wrappers "    ${cell}_ASAP7_75t_R model ([join $connections {, }]);"
     if {$scan} {
         puts $wrappers "    scan_flop_check check (.clock(CLK), .scan_enable(SE), .scan_input(SI), .inverted_state(QN));"
+        if {$toggles} {
+            puts $wrappers "    scan_flop_toggles count (.clock(CLK), .inverted_state(QN));"
+        }
     }
     puts $wrappers "endmodule"
+}
+
+# state changes of the scan flops, for the shift power
+if {$toggles} {
+    puts $wrappers {
+// At each rising edge QN still holds the state that the previous edge loaded, so the flop compares
+// it with the state before that edge. Cycles with an unknown state, while a chain fills, are left out.
+module scan_flop_toggles (
+    input logic clock,
+    input logic inverted_state
+);
+
+    logic last = 1'bx;
+
+    always @(posedge clock) begin
+        if (scan_shift_tb.shifting && !$isunknown(last) && !$isunknown(inverted_state)) begin
+            scan_toggle_count.compared++;
+            if (inverted_state !== last) begin
+                scan_toggle_count.changes++;
+            end
+        end
+        last = inverted_state;
+    end
+
+endmodule
+
+module scan_toggle_count;
+
+    longint changes = 0;
+    longint compared = 0;
+
+    final begin
+        if (compared > 0) begin
+            $display("scan toggles: %0d state changes in %0d flop cycles, share %0.4f", changes, compared,
+                     real'(changes) / real'(compared));
+        end
+    end
+
+endmodule}
 }
 close $wrappers
 
@@ -154,7 +197,11 @@ close $wrappers
 set log $work/scan_shift.log
 set start [clock seconds]
 set sources [list $project/tb/scan_shift_tb.sv $project/models/fakeregfile_128x64.sv $work/cells.v $netlist {*}$model_files]
-if {[catch {exec iverilog -g2012 -o $work/scan_shift.vvp -s scan_shift_tb {*}$sources >& $work/compile.log} message]} {
+set roots [list -s scan_shift_tb]
+if {$toggles} {
+    lappend roots -s scan_toggle_count
+}
+if {[catch {exec iverilog -g2012 -o $work/scan_shift.vvp {*}$roots {*}$sources >& $work/compile.log} message]} {
     puts [exec tail -20 $work/compile.log]
     fail "iverilog stopped, see $work/compile.log"
 }
@@ -168,7 +215,7 @@ set file [open $log]
 set output [read $file]
 close $file
 foreach line [split $output \n] {
-    if {[regexp {^(SCAN SHIFT|scan chain|scan flops)} $line]} {
+    if {[regexp {^(SCAN SHIFT|scan chain|scan flops|scan toggles)} $line]} {
         puts $line
     }
 }
@@ -178,4 +225,7 @@ if {$status} {
 }
 if {![regexp -line {^SCAN SHIFT PASS} $output] || [regexp {SCAN SHIFT (FAIL|MISS)} $output]} {
     fail "see $log"
+}
+if {$toggles && ![regexp -line {^scan toggles: .* share ([0-9.]+)$} $output -> share]} {
+    fail "no toggle share in $log"
 }
