@@ -191,6 +191,8 @@ proc compare {block model corner tolerance} {
 if {[catch {
     set side [setting LIBERTY_CHECK_SIDE]
     set corner [setting LIBERTY_CHECK_CORNER]
+    set mode [expr {[info exists ::env(LIBERTY_CHECK_MODE)] ? [string trim $::env(LIBERTY_CHECK_MODE)] : "func"}]
+    set label [expr {$mode in {"" func} ? $corner : "$mode $corner"}]
     set sdc [setting LIBERTY_CHECK_SDC]
     set netlist [setting LIBERTY_CHECK_NETLIST]
     set table [setting LIBERTY_CHECK_TABLE]
@@ -203,11 +205,19 @@ if {[catch {
         link_design loach_pfe
         read_spef [setting LIBERTY_CHECK_SPEF]
         read_sdc $sdc
+
+        # in shift the block is timed with the scan enable moved as for its view, so that the
+        # flops behind the clock gates are clocked. The view itself gets the plain constraints.
+        set how ""
+        if {[info exists ::env(LIBERTY_CHECK_BLOCK_ENABLE)] && $::env(LIBERTY_CHECK_BLOCK_ENABLE) ne ""} {
+            source $::env(LIBERTY_CHECK_BLOCK_ENABLE)
+            set how " with the scan enable held at the scan flops' SE pins"
+        }
         set values [measure]
         set stream [open $table w]
         puts $stream $values
         close $stream
-        puts "LIBERTY CHECK $corner block timing measured, [dict size $values] figures"
+        puts "LIBERTY CHECK $label block timing measured$how, [dict size $values] figures"
         exit 0
     }
 
@@ -230,7 +240,7 @@ if {[catch {
     set stream [open [file join [file dirname $table] model.tcl] w]
     puts $stream $model
     close $stream
-    set failed [compare $block $model $corner $tolerance_ps]
+    set failed [compare $block $model $label $tolerance_ps]
 } message]} {
     puts "LIBERTY CHECK FAIL $message"
     exit 1

@@ -83,6 +83,8 @@ reason = "scan chains are stitched by the flow after synthesis, and scan_en is 0
 [frozen]
 start = "build/eco/flow/results/asap7/loach_pfe/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*_SDFHx1_*"]
+reason = "the 128 spare flops are new registers with their clock pins tied low, outside every clock tree"
 
 [[goal]]
 figure = "cells_moved"
