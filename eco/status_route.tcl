@@ -54,20 +54,30 @@ for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
         break
     }
-    # the error carries only its id, so the pin is read from this session's log
-    set pin ""
+    # the error carries only its id, so the pins are read from this session's log, every one
+    # that a stop named and that is not cleared yet
+    set pins {}
     if {$message eq "DRT-1231" && [file exists $log_file]} {
         set stream [open $log_file r]
         foreach line [split [read $stream] \n] {
-            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && $pin ni $pins} {
+                lappend pins $pin
+            }
         }
         close $stream
     }
-    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || $pin eq ""} {
+    set fresh {}
+    foreach pin $pins {
+        set net [clear_pin_net $block $pin]
+        if {$net ni $cleared} {
+            lappend cleared $net
+            lappend fresh $pin
+        }
+    }
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![llength $fresh]} {
         error "eco route: $message"
     }
-    lappend cleared [clear_pin_net $block $pin]
-    puts "eco route: attempt $attempt stopped at $pin without an access point, its net [lindex $cleared end] routed again"
+    puts "eco route: attempt $attempt stopped at [join $fresh {, }] without an access point, [llength $fresh] nets routed again"
 }
 puts "eco route: [llength $cleared] untouched nets routed again for pin access: $cleared"
 set after [unrouted $block]

@@ -37,14 +37,15 @@ tapeout_corner_FF := BC
 tapeout-lists:
 	python3 eco/tapeout_lists.py build/signoff/loach_pfe_eco eco/tapeout_hold_list.txt
 
-# one timing session: task, mode, corner, plan in, plan out
-tapeout_timing = TIMING_TASK=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_OUT=$(tapeout_plan)/$(1)_$(2)_$(3) \
+# one timing session: task, mode, corner, plan in, plan out and optionally its folder
+tapeout_timing_dir = $(if $(6),$(6),$(tapeout_plan)/$(1)_$(2)_$(3))
+tapeout_timing = TIMING_TASK=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_OUT=$(tapeout_timing_dir) \
 	TIMING_LIBS='$(call tapeout_libs,$(tapeout_corner_$(3)))' TIMING_ODB=$(abspath $(TAPEOUT_START)) \
 	TIMING_RVT_LEF=$(tapeout_rvt_lef) TIMING_SPEF=$(abspath $(TAPEOUT_START_SPEF)) \
 	TIMING_SDC=constraints/loach_pfe_$(2).sdc TIMING_LIST=eco/tapeout_hold_list.txt \
 	TIMING_PLAN_IN=$(4) TIMING_PLAN_OUT=$(5) \
-	openroad -no_init -no_splash -exit -threads 4 eco/tapeout_timing.tcl > $(tapeout_plan)/$(1)_$(2)_$(3).log 2>&1 \
-	|| { tail -20 $(tapeout_plan)/$(1)_$(2)_$(3).log; exit 1; }
+	openroad -no_init -no_splash -exit -threads 4 eco/tapeout_timing.tcl > $(tapeout_timing_dir).log 2>&1 \
+	|| { tail -20 $(tapeout_timing_dir).log; exit 1; }
 
 tapeout_plan_inputs := $(ECO_FINAL_GDS) eco/tapeout_timing.tcl eco/tapeout_hold_list.txt \
 	constraints/loach_pfe_func.sdc constraints/loach_pfe_shift.sdc
@@ -94,7 +95,7 @@ $(TAPEOUT_EDIT_ODB): $(foreach check,$(tapeout_checks),$(tapeout_plan)/check_$(c
 $(TAPEOUT_ROUTE_ODB): $(TAPEOUT_EDIT_ODB) eco/status_route.tcl eco/tapeout_route_clear_pins.txt
 	rm -f $@
 	$(tapeout_orfs) run RUN_SCRIPT=$(abspath eco/status_route.tcl) RUN_LOG_NAME_STEM=8_2_tapeout_route \
-		ECO_WORK=$(abspath $(tapeout_work)/edit) ECO_ROUTE_ATTEMPTS=3 \
+		ECO_WORK=$(abspath $(tapeout_work)/edit) ECO_ROUTE_ATTEMPTS=6 \
 		ECO_ROUTE_CLEAR=$(abspath eco/tapeout_route_clear_pins.txt) ECO_INPUT=$< ECO_OUTPUT=$@
 	test -s $@
 
@@ -195,3 +196,20 @@ tapeout-signoff: eco-source tapeout-views
 .PHONY: tapeout-picture
 tapeout-picture: $(TAPEOUT_FINAL_GDS)
 	$(PYTHON_EXE) eco/tapeout_picture.py $(tapeout_results)/6_final.def $(tapeout_work)/edit/edit_summary.txt runs/tapeout_layout.png 600
+
+# a spare input left floating must fail the spare check
+.PHONY: tapeout-spare-bad tapeout-plan-bad
+tapeout-spare-bad: $(TAPEOUT_FINAL_GDS)
+	mkdir -p $(tapeout_work)/spare_bad
+	SPARE_CUT_INPUT=$(TAPEOUT_FINAL_ODB) SPARE_CUT_OUTPUT=$(abspath $(tapeout_work)/spare_bad/final.odb) \
+		openroad -no_init -no_splash -exit -threads 2 eco/spare_cut.tcl > $(tapeout_work)/spare_bad/cut.log 2>&1
+	! SPARE_ODB=$(tapeout_work)/spare_bad/final.odb SPARE_REACH_UM=15.0 SPARE_LIST=$(tapeout_work)/spare_bad/spare_cells.txt \
+		openroad -no_init -no_splash -exit -threads 2 eco/spare_list.tcl > $(tapeout_work)/spare_bad/result.log 2>&1
+	grep 'spare_00_NAND2x1_0/A is not tied within its group' $(tapeout_work)/spare_bad/result.log
+
+# the start timed without the plan must leave listed endpoints under the margin
+tapeout-plan-bad: $(tapeout_plan_inputs)
+	mkdir -p $(tapeout_work)/plan_bad
+	$(call tapeout_timing,check,func,FF,,,$(tapeout_work)/plan_bad/check)
+	! grep -q ' 0 listed endpoints under 8.0 ps' $(tapeout_work)/plan_bad/check/check_func_FF.txt
+	grep 'listed endpoints under' $(tapeout_work)/plan_bad/check/check_func_FF.txt

@@ -226,3 +226,10 @@ build = "sed -i -f tests/cases/trunk_plan_latency.sed flow/trunk_plan.tcl"
 command = "make -f tests/faults.mk clock-report-final"
 says = "FAIL u_gate_dest3 arrives at"
 needs = ["build/flow/results/asap7/loach_pfe/base/6_final.odb", "build/flow/results/asap7/loach_pfe/base/6_final.spef"]
+
+[[fault]]
+name = "spare_input_floating"
+build = "SPARE_CUT_INPUT=build/tapeout/flow/results/asap7/loach_pfe/base/6_final.odb SPARE_CUT_OUTPUT=build/tapeout/flow/results/asap7/loach_pfe/base/6_final.odb openroad -no_init -exit -threads 2 eco/spare_cut.tcl"
+command = "make -f tests/faults.mk spare-check-final"
+says = "spare_00_NAND2x1_0/A is not tied within its group"
+needs = ["build/tapeout/flow/results/asap7/loach_pfe/base/6_final.odb"]
