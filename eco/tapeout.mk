@@ -178,7 +178,8 @@ tapeout-reset-xcheck: $(TAPEOUT_FINAL_GDS)
 	scripts/reset_xcheck.sh netlist $(tapeout_results)/6_final.v $(tapeout_checks_dir)/xcheck_final
 
 tapeout-clock-report: $(TAPEOUT_FINAL_GDS)
-	scripts/clock_report.sh $(TAPEOUT_FINAL_ODB) $(tapeout_results)/6_final.spef $(tapeout_checks_dir)/clock_report
+	CLOCK_THRESHOLDS='$(tapeout_vt)' scripts/clock_report.sh $(TAPEOUT_FINAL_ODB) $(tapeout_results)/6_final.spef \
+		$(tapeout_checks_dir)/clock_report
 
 tapeout-grid-ir: $(TAPEOUT_FINAL_GDS)
 	GRID_THRESHOLDS='$(tapeout_vt)' scripts/grid_ir.sh $(TAPEOUT_FINAL_ODB) $(tapeout_checks_dir)/grid_ir

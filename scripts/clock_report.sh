@@ -21,11 +21,13 @@ else
     unset CLOCK_PARASITICS
 fi
 
+# CLOCK_THRESHOLDS adds thresholds to the platform's lists, for a layout with RVT cells
+thresholds=${CLOCK_THRESHOLDS:-}
 status=0
 for corner in slow fast; do
     variable=$(echo "$corner" | tr a-z A-Z)_LIB_FILES
     libraries=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$project/flow/config.mk" \
-        "print-$variable" | sed -n "s/^$variable: //p")
+        ${thresholds:+"ASAP7_USE_VT=$thresholds"} "print-$variable" | sed -n "s/^$variable: //p")
     if [ -z "$libraries" ]; then
         echo "CLOCK REPORT FAIL $corner: flow/config.mk gives no $variable"
         status=1

@@ -173,11 +173,23 @@ if {[catch {
         }
         lappend gate_insts $gate.u_icg
     }
-    # a register whose clock pin carries no clock would drop out of every count below
+    # a register whose clock pin carries no clock would drop out of every count below. Spare
+    # flops are the exception, with their clock pins tied low by their group's tie cell.
+    set spares 0
     foreach pin [all_registers -clock_pins] {
         if {[llength [get_property $pin clocks]] == 0} {
-            error "register clock pin [get_full_name $pin] carries no clock"
+            set name [get_full_name $pin]
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+            if {[regexp {^spare_[0-9]+_SDFHx1_[0-9]+/CLK$} $name] && $driver ne "NULL"
+                    && [[[$driver getInst] getMaster] getName] eq "TIELOx1_ASAP7_75t_L"} {
+                incr spares
+                continue
+            }
+            error "register clock pin $name carries no clock"
         }
+    }
+    if {$spares} {
+        say "$spares spare flops with their clock pins tied low are left out"
     }
     set flops {}
     foreach pin [all_registers -clock core_clk -clock_pins] {

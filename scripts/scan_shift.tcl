@@ -65,11 +65,18 @@ close $file
 if {[dict size $flops] == 0} {
     fail "$netlist holds no scan flop"
 }
+# spare flops sit outside the chains, with clock, scan enable, data and scan input tied low
 set unlisted {}
+set spares 0
 dict for {name value} $flops {
-    if {![dict exists $listed $name]} {
+    if {[regexp {^spare_[0-9]+_SDFHx1_[0-9]+$} $name] && ![dict exists $listed $name]} {
+        incr spares
+    } elseif {![dict exists $listed $name]} {
         lappend unlisted $name
     }
+}
+if {$spares} {
+    puts "scan_shift: $spares spare flops outside the chains"
 }
 set absent {}
 dict for {name chain} $listed {
@@ -112,8 +119,15 @@ dict for {master value} $masters {
     if {$master eq "fakeregfile_128x64"} {
         continue
     }
+    # an RVT gate is the model itself
+    if {[regexp {^(\w+)_ASAP7_75t_R$} $master -> cell] && ![regexp {^(DFF|SDF)} $cell]} {
+        if {![dict exists $ports $master]} {
+            fail "no model for $master in $model_dir"
+        }
+        continue
+    }
     if {![regexp {^(\w+)_ASAP7_75t_(L|SL)$} $master -> cell]} {
-        fail "$master has no wrapper, because only LVT and SLVT cells are mapped onto the RVT models"
+        fail "$master has no wrapper, because only LVT and SLVT cells and RVT gates are mapped onto the RVT models"
     }
     if {![dict exists $ports ${cell}_ASAP7_75t_R]} {
         fail "no model for $master in $model_dir"
@@ -191,12 +205,34 @@ module scan_toggle_count;
 
 endmodule}
 }
+
+# Spare flops never clock, so they take a wrapper of their own without the per-flop check, in a
+# copy of the netlist, and the bench counts only the chained flops.
+set simulated $netlist
+if {$spares} {
+    set file [open $netlist]
+    set text [read $file]
+    close $file
+    set renamed [regsub -all -line {^(\s*)SDFHx1_ASAP7_75t_L(\s+\\?spare_[0-9]+_SDFHx1_[0-9]+\s)} $text {\1SDFHx1_spare\2} text]
+    if {$renamed != $spares} {
+        fail "$renamed of $spares spare flops found for their own wrapper"
+    }
+    set simulated $work/netlist.v
+    set file [open $simulated w]
+    puts -nonewline $file $text
+    close $file
+    puts $wrappers "module SDFHx1_spare (CLK, D, QN, SE, SI);"
+    puts $wrappers "    input CLK, D, SE, SI;"
+    puts $wrappers "    output QN;"
+    puts $wrappers "    SDFHx1_ASAP7_75t_R model (.CLK(CLK), .D(D), .QN(QN), .SE(SE), .SI(SI));"
+    puts $wrappers "endmodule"
+}
 close $wrappers
 
 # build and run
 set log $work/scan_shift.log
 set start [clock seconds]
-set sources [list $project/tb/scan_shift_tb.sv $project/models/fakeregfile_128x64.sv $work/cells.v $netlist {*}$model_files]
+set sources [list $project/tb/scan_shift_tb.sv $project/models/fakeregfile_128x64.sv $work/cells.v $simulated {*}$model_files]
 set roots [list -s scan_shift_tb]
 if {$toggles} {
     lappend roots -s scan_toggle_count
@@ -206,7 +242,7 @@ if {[catch {exec iverilog -g2012 -o $work/scan_shift.vvp {*}$roots {*}$sources >
     fail "iverilog stopped, see $work/compile.log"
 }
 set built [clock seconds]
-set plusargs [list +scan_flops=[dict size $flops]]
+set plusargs [list +scan_flops=[expr {[dict size $flops] - $spares}]]
 dict for {chain length} $lengths {
     lappend plusargs +length$chain=$length
 }
