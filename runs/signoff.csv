@@ -31,3 +31,19 @@ loach_pfe_eco,setup_slack_ns,0.006364
 loach_pfe_eco,synth_cells,83428
 loach_pfe_eco,timed_endpoints,73468
 loach_pfe_eco,wire_length_um,636130
+loach_pfe_tapeout,bench_cycles,3822
+loach_pfe_tapeout,bench_fold_slots_per_kcycle,4000
+loach_pfe_tapeout,bench_merged_slots_per_kcycle,4000
+loach_pfe_tapeout,cell_area_um2,13813.6
+loach_pfe_tapeout,core_area_um2,32758
+loach_pfe_tapeout,die_area_um2,33547.7
+loach_pfe_tapeout,excepted_endpoints,1780
+loach_pfe_tapeout,exceptions,11
+loach_pfe_tapeout,hold_slack_ns,0.007854
+loach_pfe_tapeout,max_delays_ns,0.889
+loach_pfe_tapeout,period_ns,0.889
+loach_pfe_tapeout,power_mw,189.358
+loach_pfe_tapeout,setup_slack_ns,0.006079
+loach_pfe_tapeout,synth_cells,83428
+loach_pfe_tapeout,timed_endpoints,73468
+loach_pfe_tapeout,wire_length_um,636935
