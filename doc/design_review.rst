@@ -184,3 +184,42 @@ changes, and against the ECO's own budgets.
      - Release 1.1 was assembled from runs at three commits and never rebuilt from an empty folder. If the rebuild differs by one cell, the ECO lands on an unsigned layout, and ``[frozen]`` still passes because it compares with that rebuilt start.
      - The ECO stage stops unless its start netlist equals the released netlist (checksum in the release 1.1 notes).
      - ``make eco-guard-bad``: the guard stops on a start with one cell resized; the start guard passing in every ECO run, among them the build from an empty folder on a clean clone (run rel8), whose rebuilt release 1.1 netlist has the released checksum
+
+Release 1.3 plan
+----------------
+
+The plan of release 1.3, spare cells and boundary hold margin taken into
+the release 1.2 layout by ECO, was read against the requirements and the
+release 1.2 records for faults in normal operation, at limits and mode
+changes, and against the budgets. Spare flops and gates with tied inputs
+were also read against the sign-off command's constrained, crossings,
+structure and equiv checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T-1
+     - high
+     - Mending only the endpoints under +6 ps leaves them at +6 and others between +6.0 and about +7.5 ps. The release 1.2 route of 83 changed nets rerouted 245 others, 28 of them trunk and regional-tree nets, and cost the worst FF hold 1.3 ps, so a route with changes all over the die ends under +6 ps. The flow's timer also read one of these paths +2.2 ps kinder than sign-off in an earlier run.
+     - The endpoints under +8 ps at FF in both modes are listed from the sign-off command's own timing of the release 1.2 layout and each is mended to +8 ps or more before the route; the clock measurement runs again after the route.
+     - ECO record (runs/tapeout_eco.rst): 46 endpoints in func and 72 in shift before the edit; the plan's timing with the same slacks as sign-off; FF hold after the edit by the plan and after the route by sign-off; the clock measurement on the release 1.3 layout
+   * - T-2
+     - high
+     - The plan asked for every one of the 357 DRC windows by seeded draws. The command's draw favours windows with many signal wires, so windows over the macro clusters are rarely drawn, and full cover would take on the order of 200 draws.
+     - SIGNOFF PASS on the command's draw with further seeded draws as for release 1.2; the record gives the windows covered, those holding the ECO's changes and the number never checked.
+     - DRC record of the release 1.3 layout by seed (runs/tapeout_eco.rst, section DRC)
+   * - T-3
+     - medium
+     - About 600 native endpoints were under +8 ps in an earlier layout. Each new delay cell changes a start net, and at release 1.2's ratio of rerouted to changed nets about 230 new cells use up the 919-net goal.
+     - The goal stays at 919. A like-footprint threshold swap of the port delay cell to its RVT twin, which changes no wire, comes first, and a new delay cell only where no swap reaches.
+     - ECO record: 54 swaps and 16 new delay cells, nets routed again against the goal of 919
+   * - T-4
+     - medium
+     - The input of ``eco_status_source2_next`` has 318.1 ps of slew at SS against 320 ps, and a route that moves nets all over the die can add the load that fails ``electrical``.
+     - The pins within 10 ps of a slew limit or 10% of a capacitance limit are listed before the edit and mended in it, that net first.
+     - ECO record: three near-limit pins on two nets before the edit, each net split by a ``BUFx2``; worst slew and capacitance after the route by sign-off

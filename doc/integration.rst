@@ -7,12 +7,16 @@ its west edge and pipes 2 and 3 facing its east edge. Its ports and their
 behaviour are given in the Loach-PFE interface specification, and its
 floorplan and clock plan in the implementation plan and the trunk plan.
 
-Release 1.2 is release 1.1's layout with one functional ECO: a read-only
-STATUS register at 8'h02 that tells software when a pipe it has disabled
-has drained and its regional clocks have stopped (interface specification,
-section Registers). Its pins, outline, LEF and every placed cell of
-release 1.1 are unchanged. These notes describe release 1.2, and give
-release 1.1's figures where they differ.
+Release 1.3 is the base for tape-out. It is release 1.2's layout with 64
+groups of spare cells for a later metal-only fix and at least 8 ps of hold
+margin at FF on every endpoint of the boundary paths, both taken in by ECO
+(runs/tapeout_eco.rst). Release 1.2 was release 1.1's layout with one
+functional ECO, a read-only STATUS register at 8'h02 that tells software
+when a pipe it has disabled has drained and its regional clocks have
+stopped (interface specification, section Registers). Pins, outline, LEF,
+function and every placed cell of the earlier releases are unchanged.
+These notes describe release 1.3, and give earlier figures where they
+differ.
 
 Pins
 ----
@@ -34,23 +38,22 @@ block's registers counts from it.
 Clock latencies
 ---------------
 
-Measured on the release 1.2 layout (run st2, the STATUS register's ECO on
-the release 1.1 layout) by the project's clock measurement, from the clock
-pins to the register clock pins:
+Measured on the release 1.3 layout (run tp1) by the project's clock
+measurement, from the clock pins to the register clock pins:
 
 ==================================  ==========  ==========
 Figure                              SS          FF
 ==================================  ==========  ==========
-``core_clk`` insertion delay        322.1 ps    235.7 ps
-``core_clk`` skew                   51.9 ps     50.2 ps
+``core_clk`` insertion delay        322.2 ps    235.8 ps
+``core_clk`` skew                   52.0 ps     50.2 ps
 ==================================  ==========  ==========
 
 The latency at each regional gate, against its plan, is in the trunk plan.
-The Liberty models carry the clock latency of each clock pin (316.4 ps at
-SS, 263.3 ps at TT and 236.6 ps at FF for ``core_clk``), and the top
-balances its own registers against those figures. Release 1.1's layout
-(run rel4) measured 322.0 and 235.6 ps of insertion, 51.2 and 49.9 ps of
-skew, and 316.3, 263.2 and 236.5 ps in its models.
+The Liberty models carry the clock latency of each clock pin (316.5 ps at
+SS, 263.4 ps at TT and 236.7 ps at FF for ``core_clk``), and the top
+balances its own registers against those figures. Release 1.2's layout
+measured 322.1 and 235.7 ps of insertion and 51.9 and 50.2 ps of skew, and
+release 1.1's 322.0 and 235.6 ps and 51.2 and 49.9 ps.
 
 Power
 -----
@@ -80,12 +83,18 @@ macro on top of the macros' own Liberty power. The drop in the chip's bumps,
 redistribution layer and package above the M9 straps is not part of these
 figures and must be budgeted by the top.
 
-On the signed layout (run rel4), at the sign-off workload, the block drew 189.3 mW in
-func mode at TT and its static drop read 1.72% on
-VDD and 1.66% on VSS, so it takes a little over half of its 3% per rail and
-leaves the rest to the chip's bumps, redistribution layer and package. The
-power of shift mode was not measured: the sign-off workload is a func-mode
-simulation, and no shift-mode activity has been analysed.
+On the release 1.3 layout (run tp1), at the sign-off workload, the block
+drew 189.4 mW in func mode at TT and its static drop read 1.72% on VDD and
+1.66% on VSS, so it takes a little over half of its 3% per rail and leaves
+the rest to the chip's bumps, redistribution layer and package.
+
+While the chains shift at 100 MHz, the block draws 21.95 mW at TT, 10.7 mW
+of it in the macros' own models, with 50.3% of the scan flops changing
+state at each edge, the share that the scan shift simulation's random
+pattern gives. The project's grid analysis reads 0.45% of drop on VDD and
+0.41% on VSS for that power. A pattern set that toggles more of the flops
+draws more: with every flop changing at every edge the same analysis read
+28.3 mW and 0.47% on the release 1.2 layout.
 
 Port budgets
 ------------
@@ -158,6 +167,10 @@ shift constraints leave the tester 4 ns of the period at the scan inputs and
 registers. Every scan flop inverts, so a chain of odd length returns its
 input inverted.
 
+The 128 spare flops of release 1.3 are on no chain. A fix that uses one
+must stitch it into a chain of its clock domain, renew ``scan_chains.txt``
+and keep its chain's end off a synchronizer's first stage.
+
 ``scan_en`` must change only while both clocks are stopped, on entry to
 shift mode and on leaving it. At least one ``core_clk`` period (889 ps) must
 pass between a change of ``scan_en`` and the next edge on either clock pin,
@@ -165,18 +178,52 @@ because the flow times the ``scan_en`` tree to every scan flop and clock
 gate at that period. Sign-off holds ``scan_en`` constant in each mode and
 checks no timing from it to a clock edge.
 
+Spare cells
+-----------
+
+Release 1.3 holds 64 groups of spare cells on an 8 by 8 grid over the
+standard-cell area, none within 2 um of a macro. Every row site has a
+group within 16.3 um, and 99% of them one within 15 um. Each group holds
+17 LVT cells:
+
+===========  =====  =====================================================
+Cell         Count  Inputs
+===========  =====  =====================================================
+``INVx2``    2      tied low
+``BUFx2``    2      tied low
+``NAND2x1``  2      tied low
+``NOR2x1``   2      tied high
+``AND2x2``   1      tied low
+``OR2x2``    1      tied high
+``AOI22x1``  1      tied low
+``OAI22x1``  1      tied high
+``XOR2x1``   1      tied low
+``SDFHx1``   2      ``CLK``, ``D``, ``SE`` and ``SI`` tied low
+``TIELOx1``  1      drives the group's low net
+``TIEHIx1``  1      drives the group's high net
+===========  =====  =====================================================
+
+Every spare's output is constant and unconnected, and the flops are outside
+the chains and every clock tree. A spare is named
+``spare_<group>_<cell>_<index>`` and ``eco/spare_cells.txt`` lists each one
+with its group, cell and place. A metal-only fix takes the nearest spare of
+the kind it needs, cuts the spare's input nets from the group's tie nets,
+connects them and its output in metal, and for a flop joins the nearest
+leaf net of its clock and stitches it into a chain.
+
 Views
 -----
 
-``make eco-views`` writes the hand-off views of release 1.2 from the ECO
-layout into ``build/eco/views``, and ``make views`` those of release 1.1
-from its finished layout into ``build/views``. The GDS is the flow's final
+``make tapeout-views`` writes the hand-off views of release 1.3 into
+``build/tapeout/views``, ``make eco-views`` those of release 1.2 into
+``build/eco/views``, and ``make views`` those of release 1.1 into
+``build/views``. The GDS is the flow's final
 stream with the date of the library and of every structure set to
 1 January 1970, so that the same layout always gives the same checksum.
-The LEF, Liberty and SDC views are also committed, release 1.2's in
-``eco/views/`` and release 1.1's in ``views/``, and every sign-off run of
-each release compares them with freshly built ones. The LEF of both
-releases is the same.
+The LEF, Liberty and SDC views are also committed, release 1.3's in
+``eco/tapeout_views/``, release 1.2's in ``eco/views/`` and release 1.1's
+in ``views/``, and every sign-off run of each release compares them with
+freshly built ones. The LEF of all three releases is the same.
 
 =================================  ================================================
 View                               Contents
@@ -187,15 +234,25 @@ View                               Contents
 ``loach_pfe.v``                    the final netlist
 ``loach_pfe_{SS,TT,FF}.spef``      extracted parasitics, one rule set for all corners
 ``loach_pfe_{SS,TT,FF}.lib``       timing model in func mode, one per corner
+``loach_pfe_shift_{SS,FF}.lib``    timing model in shift mode (release 1.3)
 ``loach_pfe_{func,shift}_*.sdc``   boundary constraints for each mode and corner
 =================================  ================================================
 
 Each Liberty model is written in an OpenROAD session of its own, with that
 corner's libraries only, and from constraints without a driving cell, so
 that no driver delay is counted into the arcs. Each input is given the slew
-that its ``BUFx2`` driver would give instead. The scan ports' arcs in the
-func model serve shift mode too, because the chains are the same paths, so
-no shift model is written. The models carry the late clock-to-output only.
+that its ``BUFx2`` driver would give instead. The models carry the late
+clock-to-output only.
+
+Release 1.3 adds a shift-mode model at SS and FF. Its clock is
+``scan_clk`` on both clock pins, and it has the scan ports' 4 ns budgets
+and the functional ports' shift budgets. OpenSTA passes no rising clock
+edge through a clock gate whose test enable is held at 1, which would leave
+the flops behind the regional gates unclocked, so the shift model and its
+check hold the scan enable at 1 at the 17,172 scan flops' ``SE`` pins
+instead of at ``scan_en``. The gates then pass the clock through the same
+arcs as enabled gates, with the same delays. A top that times the block in
+shift mode reads every ``scan_clk`` arc twice, once for each clock pin.
 The top must therefore not take hold at the block's outputs from the model,
 but from the output budgets above, whose minimum of 0 the block meets.
 
@@ -214,16 +271,16 @@ reads worse in flat timing than alone.
 Known limits
 ------------
 
-The release 1.2 layout (runs sig7 and rel8) passes every check of the sign-off
-command and every own check. Its worst hold slack inside the block is
-+3.8 ps at FF (``native0_data[66]`` to ``u_dest0.skid_tail[66]`` in shift,
-+4.4 ps in func; release 1.1 had +4.2 and +5.7 ps), on the paths from the
-native data inputs to the destination skid registers. That is less than the
-4 to 6 ps by which flat timing at a top has read a block's internal hold
-worse than the block alone, so a flat timing of the top may show hold
-misses of up to about 2 ps on those paths, and the top should time them
-flat. The Liberty models stay within 3.7 ps of the block's own timing at
-every corner. A build from an empty build folder (run rel8) gives the
-same layout and views, with the checksums of the release 1.2 notes.
-Release 1.0 holds an earlier layout whose misses its release
-notes list; a top should take the views of a signed layout instead.
+The release 1.3 layout (run tp1) passes every check of the sign-off command
+and every own check in the working build. Its worst hold slack inside the
+block is +7.85 ps at FF (``fold1_desc[0]`` to ``u_source1.skid_tail[192]``
+in shift, +8.0 ps in func), against +3.8 and +4.4 ps in release 1.2, so it
+keeps the 4 to 6 ps by which flat timing at a top has read a block's
+internal hold worse than the block alone. The top should still keep the
+10 ps margin of section Views when it times the block from its models. The
+Liberty models stay within 3.7 ps of the block's own timing at every
+corner and in both modes. The release 1.3 layout has not yet been rebuilt
+from an empty build folder; release 1.2's was (run rel8), with the
+checksums of its notes. Release 1.0 holds an earlier layout whose misses
+its release notes list; a top should take the views of a signed layout
+instead.

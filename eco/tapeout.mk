@@ -184,13 +184,17 @@ tapeout-clock-report: $(TAPEOUT_FINAL_GDS)
 tapeout-grid-ir: $(TAPEOUT_FINAL_GDS)
 	GRID_THRESHOLDS='$(tapeout_vt)' scripts/grid_ir.sh $(TAPEOUT_FINAL_ODB) $(tapeout_checks_dir)/grid_ir
 
-# sign-off of release 1.3: releases 1.1 and 1.2 built on the way, the command on the release
-# 1.3 layout, then the own checks. Every part runs even when an earlier one fails.
+# sign-off of release 1.3: releases 1.1 and 1.2 built on the way, then the command on the
+# release 1.3 layout with the own checks beside it, which saves about an hour of a clean build.
+# Every part runs even when another fails.
 .PHONY: tapeout-signoff
 tapeout-signoff: eco-source tapeout-views
+	mkdir -p $(tapeout_checks_dir)
 	status=0; \
+	$(MAKE) -k -j4 tapeout-own-checks > $(tapeout_checks_dir)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(TAPEOUT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k -j4 tapeout-own-checks || status=1; \
+	wait $$checks || status=1; \
+	cat $(tapeout_checks_dir)/own_checks.log; \
 	exit $$status
 
 # layout picture with the spares and the new cells marked

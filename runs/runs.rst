@@ -45,6 +45,7 @@ sig7    sign-off of st2     +6.4        0         +3.8        -         0       
 rel7    release run, st2    +6.4        0         +3.8        -         0         c    83,428
 rel8    clean build of 1.2  +6.4        0         +3.8        0         0         c    83,428
 rel9    release run, rel8   +6.4        0         +3.8        -         0         c    83,428
+tp1     1.3 ECO on st2      +6.1        0         +7.85       not read  0         c    83,428
 ======  ==================  ==========  ========  ==========  ========  ========  ===  ========================
 
 Die a is 167.292 by 200.340 um, die b 167.454 by 200.340 um (core
@@ -106,4 +107,13 @@ eco_status.rst. Its layout and views are bit for bit st2's, so its figures
 equal sig7's. rel9 is the release run of rel8's results in the same clone
 (release_run.rst). Fourteen DRC draws on rel8's layout (``--only drc
 --seed 1`` to ``14``, eco_status.rst) passed and, with rel8's, covered 313
+of the die's 357 windows.
+
+tp1 is the release 1.3 ECO stage in the working build, on release 1.2's
+finished layout (st2, the same as rel8's), followed by the sign-off
+command on signoff/loach_pfe_tapeout.toml with ``--record`` (SIGNOFF PASS)
+and the own checks, recorded in tapeout_eco.rst. Its route needed two
+stopped trials for pin access before the committed recipe, which clears
+those pins' nets first, routed in one attempt. Fourteen DRC draws on tp1's layout (``--only drc
+--seed 1`` to ``14``, tapeout_eco.rst) passed and, with tp1's, covered 313
 of the die's 357 windows.
