@@ -281,7 +281,9 @@ check of all five models, and the spare check. The first pass of ``make
 tapeout-own-checks`` failed the scan shift (spare flops on no chain) and
 the clock measurement (no RVT view, then spare flops with no clock); each
 script was corrected for spares and RVT views and the two checks ran again
-alone, as did the shift power after them.
+alone, as did the shift power after them. A later run of the whole ``make
+-k -j4 tapeout-own-checks`` with the corrected scripts passed every part
+(exit 0), the scan shift then taken as up to date from its passing run.
 
 ===================  =============  ==============  ===============  =============
 Liberty view         setup          hold            clock-to-output  latency
