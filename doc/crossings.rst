@@ -92,10 +92,11 @@ Step   Action
        ``snap_hold``, ``snap_release`` clears, and busy reads 0.
 =====  ===========================================================================
 
-Busy is 1 for six ring cycles, against the twelve that the specification
-allows. Each acknowledge edge comes two to four ``core_clk`` cycles after a
-ring edge, well clear of the next one, so the count does not depend on the
-phase of the two clocks. A SNAPSHOT write while busy is 1 is acknowledged on
+While ``core_clk`` runs and no core reset meets the snapshot, busy is 1 for
+six ring cycles, against the twelve that the specification allows. Each
+acknowledge edge comes two to four ``core_clk`` cycles after a ring edge, well
+clear of the next one, so the count does not depend on the phase of the two
+clocks. A SNAPSHOT write while busy is 1 is acknowledged on
 the ring and changes nothing. Counter reads return the previous copy while
 busy is 1, because the copy changes at the same edge as busy. After a ring
 reset they return 0 until the first copy, because ``copy_valid`` masks the

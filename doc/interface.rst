@@ -98,7 +98,9 @@ Latency
 In an otherwise idle block, a fold accepted at rising edge E is delivered
 with ``mergedP_valid`` set after edge E+6, and a native slot accepted at edge
 E is delivered after edge E+1. Contention and credits can add any number of
-cycles to either.
+cycles to either. Native slots do not delay a fold on its way to its merge
+buffer, so a fold accepted at edge E with no other fold in the block is in the
+merge buffer from edge E+5 on.
 
 Throughput
 ^^^^^^^^^^
@@ -241,6 +243,10 @@ effect in the core within five ``core_clk`` cycles after that edge. A load
 copies all the configuration at once, so the core never uses a mix of two
 writes. Writes are loaded in the order in which they were made, and the core
 ends with the last one. A load during traffic loses and duplicates no slot.
+A write is sure to be loaded only if ``core_clk`` runs, with more than four
+cycles in each ``ring_clk`` cycle, from the edge that captures it until it
+takes effect. ``core_clk`` may otherwise stop while the ring runs: accesses are
+still served, and a snapshot completes once ``core_clk`` runs again.
 
 Pipe enable
 ^^^^^^^^^^^
@@ -283,7 +289,7 @@ destination P  every native slot accepted at ``nativeP``, from the edge that
                accepts it, and every fold to pipe P, from the edge that grants
                it a credit, which comes at least four edges before its
                delivery, in both cases to the edge that delivers it at
-               ``mergedP``
+               ``mergedP``, that edge included
 =============  =============================================================
 
 The status register is on the ungated ``core_clk``. At every edge E it takes,
@@ -344,8 +350,9 @@ They are read through a snapshot. A write to SNAPSHOT while busy is 0 sets
 busy, and the core then copies all sixteen counters at one ``core_clk`` edge.
 Busy reads as 1 until the copy is readable on the ring, and reads of the
 counter registers return the previous copy until then. A write to SNAPSHOT
-while busy is 1 is served and ignored. Busy is cleared within twelve
-``ring_clk`` cycles of the command while ``core_clk`` runs.
+while busy is 1 is served and ignored. While ``core_clk`` runs, every read of
+SNAPSHOT captured twelve or more ``ring_clk`` cycles after the command, or
+after the end of a core reset that the snapshot meets, returns busy 0.
 
 A copy holds every transfer that completed at least four ``core_clk`` cycles
 before the ``ring_clk`` edge that captured the command, and none that
@@ -386,7 +393,8 @@ that edge, and none completes at any later edge until the reset ends. Slots
 accepted before the reset and not yet delivered are discarded. While the ring
 is in reset, every ``ring_out_*`` is 0 and accesses arriving at the node are
 dropped, just after the second ``ring_clk`` edge that samples ``ring_rst_n``
-low.
+low. An access captured at that second edge is still made, with its
+``ring_out_*`` at 0, and the reset then clears what it wrote.
 
 The ready outputs rise just after the third edge that samples
 ``core_rst_n`` high, so a transfer can complete in the first cycle after the
@@ -464,7 +472,10 @@ Idle-block fold latency                  6 edges after acceptance
 Idle-block native latency                1 edge after acceptance
 Sustained folded slots, permutation      4 per cycle
 Configuration load, after the ring edge  5 ``core_clk`` cycles
-Snapshot busy, after the command         12 ``ring_clk`` cycles
+Snapshot busy reads 0, from             12 ``ring_clk`` cycles
+                                         after the command, or
+                                         after the end of a core
+                                         reset that it meets
 STATUS window, last edge before capture  2 ``ring_clk`` + 1
                                          ``core_clk`` cycles
 STATUS window                            3 ``core_clk`` edges
