@@ -34,5 +34,6 @@ tapeout_check_results ?= build/tapeout/flow/results/asap7/loach_pfe/base
 
 .PHONY: spare-check-final
 spare-check-final:
+	mkdir -p $(check_work)
 	SPARE_ODB=$(tapeout_check_results)/6_final.odb SPARE_REACH_UM=15.0 SPARE_LIST=$(check_work)/spare_cells.txt \
 		openroad -no_init -no_splash -exit -threads 2 eco/spare_list.tcl
