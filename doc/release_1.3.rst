@@ -13,9 +13,11 @@ The release 1.3 layout is signed off in the working build (run tp1,
 runs/tapeout_eco.rst): the sign-off command gave SIGNOFF PASS in func and
 shift at SS, TT and FF on the configuration ``signoff/loach_pfe_tapeout.toml``,
 with the worst hold at +7.85 ps at FF against the goal of +6 ps, and every
-own check passed. The layout has not yet been built by ``make signoff`` on
-a clean clone with an empty build folder, which the release needs, so tag
-``v1.3`` has not been set.
+own check passed. ``make signoff`` on a clean clone with an empty build
+folder (run rel10, runs/tapeout_eco.rst) repeated this layout and all 17
+views byte for byte, and its own checks and declared faults passed, but its
+sign-off command was stopped before its verdict, so tag ``v1.3`` has not
+been set.
 
 What changed since release 1.2
 ------------------------------
@@ -120,9 +122,11 @@ the power and the IR drops are estimates.
 Known limits
 ------------
 
-* The build from an empty folder has not been run. ``make signoff`` on a
-  clean clone must rebuild releases 1.1 and 1.2, pass both guards, repeat
-  this layout and sign it before the release is tagged.
+* The sign-off verdict of the build from an empty folder has not been
+  read. Run rel10 rebuilt releases 1.1 and 1.2, passed both guards and
+  repeated this layout, but its sign-off command was stopped with faults
+  and record still running; a full ``make signoff`` and the release run
+  must pass before the release is tagged.
 * Every row site has a spare group within 16.3 um, and 99% of them within
   15 um; the sites beyond 15 um lie midway between four groups, in small
   patches spread over the die.

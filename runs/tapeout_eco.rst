@@ -354,3 +354,32 @@ of those, never checked                   5
 
 36 of the 44 windows never checked overlap a macro, because the draw
 favours windows with many signal wires.
+
+Build from an empty folder (rel10)
+----------------------------------
+
+Run rel10 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+commit 53a9fe7, with its files dated before any result, an empty build
+folder, an empty home folder and the locked limits beside the clone. It
+built releases 1.1 and 1.2 and the release 1.3 ECO stage and views in
+about 4.5 hours at the committed thread counts. All 17 release 1.3 views
+it built have the SHA-256 that the release 1.3 notes give for run tp1, the
+GDS (8ec8dd10...d4de) among them, so the clean build gives the working
+build's layout byte for byte.
+
+``signoff run signoff/loach_pfe_tapeout.toml -j 4 --only faults`` in the
+same clone, with its own output folder, passed all 12 declared faults
+(SIGNOFF PARTIAL, as every ``--only`` run ends). Of the floating spare
+input, the run without the fault lists 960 spare cells in 64 groups with
+0 faults, and the run with it reports ``spare_00_NAND2x1_0/A is not tied
+within its group`` and fails.
+
+The own checks that ``make signoff`` runs beside the sign-off command
+(``make tapeout-own-checks``) ended with no failed target. The sign-off
+command itself had passed 30 checks (lock, rebuilt, placement, size,
+structure, grid, design, equiv, macros, bench, coverage, frozen, lvs,
+electrical, parasitics, corners, slack, crossings, power, gatesim, ir, drc,
+routing, mutants, rtl, exceptions, clocks, constrained, sdc and goals),
+with antenna and levels not applicable, and was still running faults and
+record when the run was stopped, so its verdict was not read and
+runs/signoff.csv stays run tp1's record.
